@@ -1,0 +1,605 @@
+fife-mf design plan
+===================
+
+fife-mf is the hash-chain match finder of one engine of the storage compression
+accelerator. Each of the 16 engines places it once, beside its optimal parser. It
+takes blocks of up to 16 KB on a 128-bit stream, keeps the whole block in a window
+of eight SRAM banks, links every position into hash chains and walks the chains of
+several positions at once, four in the planned configuration. For every position it returns a list of (length, distance)
+matches, one position after another. The block is one flat level, ``fife_mf``, on
+ASAP7 at 1.0 GHz, with about 50,000 cells and 14 SRAM macros. We keep it flat
+because the chain loop and the window crossbar cross every unit boundary, and
+because the metal-only respin is easiest on one database.
+
+This plan is the block's specification. The ports, formats, handshakes and reset as
+seen from outside are given in the interface specification, and the reference
+model (``model/fife_mf.py``) implements the match rules below exactly.
+
+Configuration
+-------------
+
+A configuration packet sets four fields, and a fifth bit is kept for stepping B.
+
+.. include:: interface.rst
+   :start-after: .. begin-config-fields
+   :end-before: .. end-config-fields
+
+The depth bounds the candidates that one walk visits, counting those that the hash
+check turns away. The minimum match is applied once, at the output, and never
+changes what a walk does. The stop length ends a walk early once it has found a
+long enough match, and 33 turns that off because no match is longer than 32. The
+window bounds the distance. The stop length's floor is 5 so that a 4-byte result,
+which stepping B's far rule may skip at the output, can never end a walk.
+
+A packet between blocks is held until every list of the earlier blocks has left and
+the pipeline is empty, and is then applied. One copy of each setting therefore
+serves every unit, and no list is shaped by settings of two blocks. A packet inside
+a block is ignored.
+
+Match rules
+-----------
+
+Positions are counted from 0 at each block start, and n is the block's length.
+Byte i of the block is b[i].
+
+**Hash.** Every position p with p + 4 <= n is hashed:
+
+- x = b[p] | b[p+1] << 8 | b[p+2] << 16 | b[p+3] << 24,
+- h = x * 2654435761 mod 2^32,
+- bucket = h[31:20] (12 bits), check = h[19:15] (5 bits).
+
+**Insert.** Positions are inserted in order. The head table holds, for each bucket,
+the latest position of this block inserted into it, and it is cleared before each
+block. Inserting p reads the bucket's head. The old head, if valid, is p's first
+candidate c1. The chain entry of p is {check(p), prior(p)}, where prior(p) is the
+old head, or p itself when the bucket had none. Then p becomes the bucket's head.
+Positions with p + 4 > n get no hash, no entry and an empty list.
+
+**Walk.** The walk for p starts at c = c1 with a visit count of 0, and repeats:
+
+1. If there is no candidate, or c >= p, the walk ends. (Only c1 can fail this way.
+   After a complete head sweep it never does, and the rule stays as a guard.)
+2. If p - c >= 2^w, where w is the window field, the walk ends. This candidate is
+   neither compared nor counted.
+3. The visit count goes up by one. If check(c) equals check(p), the length is the
+   number of leading equal bytes of b[c..] and b[p..], capped at 32 and at n - p,
+   and the result (length, p - c) is offered to the list. If it enters the list and
+   its length is at least the stop length, the walk ends.
+4. If the visit count equals the depth, the walk ends.
+5. If prior(c) >= c, c has no prior and the walk ends. Otherwise c = prior(c).
+
+**List.** A result enters a list only if its length is at least 4 and greater than
+every length already listed. Because candidates come nearest first, each listed
+length sits at its nearest distance. When a ninth entry enters, the shortest is
+dropped. A list holds at most eight entries, in strictly increasing length.
+
+**Output.** Entries shorter than the minimum match are skipped. Lengths increase
+along a list, so the skipped entries are always a prefix. In stepping B, with the
+far rule set, an entry of length 4 and distance above 4,096 is skipped too. Only the
+first entry can have length 4, which keeps the skipped entries a prefix. Every
+position gives at least one beat, in position order.
+
+**Example.** Take the 44-byte block
+``abcdefgh.abcde#abcdefg!abcd%abcdef&abcdefgh+``. The gram ``abcd`` sits at
+positions 0, 9, 15, 23, 28 and 35. The walk for 35 visits 28 (length 6, entered), 23
+(4, not longer), 15 (7, entered), 9 (5, not longer) and 0 (8, entered), so position
+35 lists (6, 7), (7, 20), (8, 35). With a stop length of 7 the walk ends at 15 and
+the list is (6, 7), (7, 20). With depth 1 it is (6, 7) alone. The model's test cases
+work through this block and several others by hand.
+
+Match beat
+----------
+
+.. include:: interface.rst
+   :start-after: .. begin-match-beat
+   :end-before: .. end-match-beat
+
+A list of five to eight entries takes two beats, the four shortest first. The
+interface specification gives the packing rules in full.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - unit (module)
+     - copies
+     - job
+   * - insert (``insert``)
+     - 1
+     - intake with its spare entry, packet handling, window row assembly, the
+       two-stage hash multiplier, head read-modify-write, chain pair writes, start
+       records in position order, head sweep
+   * - walker (``walker``)
+     - 4
+     - walks of every fourth position in turn, one chain read per cycle, two walk
+       states chosen by a walk tag
+   * - chain arbiter (``chain_arbiter``)
+     - 4
+     - one matrix arbiter per chain bank, beside the bank
+   * - age matrix (``age_matrix``)
+     - 1
+     - order of the walks in progress by start, beside the chain arbiters
+   * - window crossbar (``window_xbar``)
+     - 1
+     - bank requests from the lanes, merging of equal rows, row select into the
+       lanes' row registers
+   * - byte aligner (``byte_aligner``)
+     - 4
+     - shifts the two rows down by c mod 32 bytes
+   * - candidate queue (``candidate_queue``)
+     - 4
+     - four entries in front of each lane, plus room for the tokens still in flight
+       when it flags full
+   * - comparator lane (``compare_lane``)
+     - 4
+     - 32 bytes against the walk's lookahead, leading-equal count with its caps
+   * - match list (``match_list``)
+     - 1
+     - two list buffers per walker, one per walk tag, with the list rule and the stop
+   * - match output (``match_output``)
+     - 1
+     - lists in position order, minimum-match prefix skipped, beat packing, two-entry
+       output buffer
+
+The number of walkers, lanes and queues is the parameter ``LANES``, planned at 4.
+Insert offers one start record at a time: p, c1, check(p), min(32, n - p) and the
+lookahead bytes p to p + 31. The walkers take the positions in turn, so walks start
+in position order. The turn simply continues from one block into the next, and a
+block's position 0 goes to the walker after the one that took the previous block's
+last position. Insert must give a start record at least every four
+cycles, against the one every eight cycles that the walkers use at depth 32.
+
+Each candidate goes through these stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - stage
+     - work
+   * - chain read
+     - the bank's arbiter grants the walker, the macro reads word c >> 3
+   * - entry select
+     - beside the bank, the half c[2] is chosen and prior[1:0] decoded, and the next
+       address goes to its bank's arbiter in the same cycle (the chain loop)
+   * - check and window limit
+     - on the registered entry, check(c) against check(p), p - c against the window,
+       the visit count, then a token to the queue
+   * - window arbitration
+     - the lane asks for rows c >> 5 and (c >> 5) + 1, which lie in adjacent banks,
+       and may be granted them in different cycles
+   * - macro read and row select
+     - the granted rows go into the lane's two 256-bit row registers
+   * - align
+     - the 512 bits are shifted down by c mod 32 bytes
+   * - compare
+     - leading equal bytes against the lookahead of the candidate's walk
+   * - list update
+     - the list rule, and a stop back to the walker when the stop length is reached
+
+Reading chain[c] returns both c's check and the next candidate, and one read serves
+each step. The check and window compares work one cycle after the read, and a walk
+that they end costs at most one wasted read. A walker starts its next walk on the
+cycle after its last chain read, while the previous walk's candidates are still in
+the queue and lane. Each candidate therefore carries a one-bit walk tag, and the
+walker, the lane and the list keep two copies of the walk state, chosen by the tag.
+Without the tag a walker would have to wait about 39 cycles a walk, which would cut
+the rate at depth 32 to 103 MB/s.
+
+Window stalls reach the chain loop only as a registered queue-full flag. Up to four
+tokens are already on their way when a walker sees it, and the queue must raise the
+flag while it can still take four more. Results that arrive after their walk's
+stopping result are dropped, and the list closes on the walk's end token.
+
+Block turnover
+--------------
+
+Insert flushes a block's last partial chain pair and window row with ``tlast``, and
+gives start records for every position, including the last three, which have empty
+lists. After the block's last head write the head table is swept clear, both macros
+at once in 256 cycles. Walks read no heads, and the sweep overlaps the old block's
+last walks. The next block's head and chain writes wait until no walker walks the
+old block and the sweep is done. Its window writes wait until no queue or lane holds
+a candidate of the old block. Without these waits the next block's chain writes
+would overwrite entries that the old block's last walks still follow, and a match
+at distance 16,378 would be lost.
+
+The sweep also runs after every reset, with ``s_axis_tready`` held low. A head left
+by a block cut short then cannot give the next block a candidate before its start.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchroniser. Every other flop has a synchronous reset derived from the
+synchroniser's output, and every flop is reset by the edge at which the
+synchroniser releases. ``s_axis_tready`` and ``m_valid`` are gated by the
+synchroniser's output, so both handshakes drop at once when ``rst_n`` falls, even
+between edges, and no port takes or offers a transfer while the logic behind it is
+in reset. Reset clears every valid flag, restores the default settings and starts
+the head sweep. The interface specification, section Reset, gives what is seen at
+the ports.
+
+Memories and wrappers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 7 15 44
+
+   * - group
+     - macro
+     - count
+     - size (um)
+     - organisation
+   * - window
+     - ``fakeram7_64x256``
+     - 8
+     - 33.25 x 46.80
+     - row r (32 bytes, byte j in bits 8j+7:8j) in bank r mod 8 at address r >> 3
+   * - chain
+     - ``fakeram7_2048x39``
+     - 4
+     - 20.33 x 166.60
+     - position q in bank q mod 4, word q >> 3 and half q[2], each half holding
+       {check[4:0], prior[13:0]}
+   * - head
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.00
+     - bucket[11] selects the macro, bucket[10:3] the row and bucket[2:0] one of eight
+       16-bit slots {valid, 0, head[13:0]}
+
+Each macro sits behind its own wrapper (``sram_window``, ``sram_chain``,
+``sram_head``), with the macro's pin names inside, 14 wrapper instances in all.
+Reads have one cycle of latency and writes have no mask. Positions q and q + 4 share
+a chain word. Insert collects the two entries and writes them together once q + 4 is
+known. ``sram_chain`` puts prior[1:0] of both entries on macro bits 35 to 38, at the
+top of the rd_out pin group. Those bits name the bank of the next read, so the loop
+needs them first, and the top of the group lies nearest the address pins. The window
+holds the whole block, so 16 KB needs 512 rows.
+
+The head read-modify-writes of one macro are serialised, and a read sees every
+earlier write. A chain write from insert always wins its bank, and a losing walker
+reads the same word on the next cycle. A window write wins its bank as well.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (1.0 GHz) and ``scan_clk`` (100 MHz, asynchronous to ``clk``) meet in the
+clock mux (``clock_mux``, an AO22 and an inverter from the kit), which ``test_mode``
+selects. Its output clocks every flop and every macro, and functional logic sees
+only one clock at a time. The reset synchroniser (``reset_sync``) is two DFFASRHQNx1
+flops, cleared by ``rst_n``. With ``test_mode`` set, ``rst_n`` is the internal reset
+directly. The scan clock domain has no reset of its own.
+
+Every flop other than the two synchroniser flops resets synchronously, because the
+kit's scan flops have no asynchronous reset. The path from ``rst_n`` through the
+synchroniser's clear to the two gated ports is asynchronous and is not timed
+against ``clk``, while the release is timed as usual.
+
+Clock gates (``clock_gate``, ICGx1 with its test enable on ``scan_en``) switch data
+registers only: lane data, lookaheads, list entries and row registers. Valid flags,
+counters and state machines stay on the free clock, so that the synchronous reset
+always reaches them. A gated list buffer would otherwise keep its valid flags
+through reset.
+
+Every functional flop is a scan flop on one of eight chains, about 1,250 flops each,
+stitched by location after global placement. One load takes about 12.5 us at
+100 MHz. The two synchroniser flops stay off the chains. In ``func`` the timing
+constraints hold ``test_mode`` and ``scan_en`` at 0, in ``shift`` at 1.
+
+The macros' clock pins are balanced with the registers, with no deliberate offset,
+because an offset set at the slow corner shrinks to about a third at the fast one
+and leaves the macros' short inputs short of hold. Short macro inputs get hold
+repair at the fast corner instead. The spread among the four chain macros must stay
+under 15 ps.
+
+Timing budgets
+--------------
+
+**Chain loop.** The loop runs from a chain macro's clock through rd_out, the half
+select and prior decode beside that bank, the request to the target bank's arbiter
+and its address mux to addr_in, in one cycle at the slow corner. The macros' timing
+views are typical only, and their access and setup are derated by 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - clock period
+     - 1000
+   * - setup uncertainty
+     - -30
+   * - macro access, 218 + 10%
+     - -240
+   * - macro address setup, 50 + 10%
+     - -55
+   * - clock spread among the chain macros
+     - -15
+   * - left for cells and wires, derated
+     - 660
+   * - the same before the 5% derate (660 / 1.05)
+     - 628
+   * - worst route, about 190 um from bank 3's rd_out to bank 0's addr_in
+     - -160
+   * - logic, about eleven levels
+     - -400
+   * - margin
+     - 68
+
+The 190 um route assumes the bank-centred loop, with the requester and the entry
+half registered beside each bank. It costs about 160 ps with repeaters on M4 and
+M5 and less on M6 and M7, where the loop's long nets should go. With the real pin
+positions, a loop that ran from the strip's bottom (rd_out, y 0 to 68 um) across
+both channels to its top (addr_in, y 141 to 158 um) would be about 300 um and have
+no margin. The loop must stay around the banks.
+
+**Window read.** The window read has its own cycle, from the bank's clock to the
+lane's row registers: 1000 - 30 - 240 (access) - about 30 (register setup) leaves
+700 ps derated, or 667 ps before the derate. Up to 300 um of repeated wire takes
+about 250 ps, scaled from the chain loop's route, which leaves about 400 ps for the
+row select. If trial placement puts a bank further than 300 um from its lane, a
+register stage is added at the bank, which adds latency but no throughput loss.
+
+**Ports.** Every output leaves a register and every input enters one, except
+``m_ready``, which drives the output buffer's load enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - port
+     - constraint in ``func``
+     - left inside (1000 - 30 - delay)
+   * - ``s_axis_*`` inputs
+     - 450 ps input delay
+     - 520 ps to the intake registers
+   * - ``s_axis_tready``
+     - 450 ps output delay
+     - 520 ps through the register, the reset gate and the pin buffer
+   * - ``m_data``, ``m_valid``
+     - 350 ps output delay
+     - 620 ps from the clock to the pins
+   * - ``m_ready``
+     - 350 ps input delay
+     - 620 ps for the buffer tree to about 260 load enables
+   * - every port in ``shift``
+     - 2.0 ns against ``scan_clk``
+     - 7.97 ns
+
+The stream's source buffer is across the engine, hence its 450 ps, while the parser
+is adjacent. The clock tree's insertion delay at the port registers counts against
+the output budgets, and the port registers should sit early in the tree.
+
+Throughput
+----------
+
+At depth 32 a position needs up to 32 chain reads, and the four single-port chain
+banks give at most four reads a cycle, so with no bank conflict the block retires a
+position every 8 cycles. Insert writes one chain pair for every two positions, and
+each write takes a cycle from one bank. Over 8 positions that is one lost cycle in
+each bank. A walker then needs 65 cycles for two positions, and the block retires a
+position every 8.125 cycles. One position is one byte, and the rate is
+1000 / 8.125 = 123 MB/s. Turnover adds about 300 cycles to the 133,120 of a 16 KB
+block (0.2%), which leaves about 122.8 MB/s against the goal of 120 MB/s, a margin
+of about 2%. A walk that ends by depth must therefore not lose a cycle at its end.
+
+The workload run measures this on a stream with a 32-byte period and the early stop
+disabled. There the candidates of p are p - 32, p - 64 and so on, all in bank p mod
+4. Each walker takes every fourth position, reads only one bank and never meets
+another walker. On mixed data, candidates land on random banks and conflicts take
+the rate to somewhere near 70 to 90 MB/s. That figure is recorded without a bound.
+Five lanes cannot go faster at depth 32, because the chain banks are the limit.
+Lower depths are faster, up to insert's rate of one position every four cycles or
+better.
+
+Size
+----
+
+Trial synthesis counts the cells with ``LANES`` at 4, and ``LANES`` is then set
+within 3 to 5 to come nearest 50,000 placed cells. The figures below are estimates
+until that synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - estimate
+     - basis
+   * - flops
+     - about 10,000
+     - lanes 4 x 1,400 (two lookaheads, two row registers, aligned bytes), lists
+       1,400, insert 1,500, the rest 1,500
+   * - standard-cell area
+     - about 9,500 um2
+     - 10,000 scan flops at 0.36 um2 and 40,000 other cells at about 0.14 um2
+   * - macro area
+     - 28,805 um2
+     - 8 x 1,556.1 + 4 x 3,387.0 + 2 x 1,404.5
+   * - placed cells
+     - about 50,000
+     - one lane is about 8,000 cells, 3 lanes give about 42,000 and 5 about 58,000
+
+Floorplan
+---------
+
+Utilization here is standard-cell area (cells and taps, no fill) over the placeable
+area, which is the core less the macros and their 2 um halos. The 12 um pin channels
+in front of the window banks count as placeable.
+
+The outline is an L: the parser takes a notch in the northeast corner. The chain
+strips bind the shape. The west leg must be at least 190 um tall to hold them with
+their halos and the core's margin, and the south leg, below the notch, must be lower than 167 um so that
+no strip can stand there. The first shape to try is a 330 x 300 um box with a
+165 x 200 um notch, which leaves an L of 66,000 um2 in a 99,000 um2 box and a south
+leg 100 um tall. The outline is fixed at RTL freeze from the measured cell area.
+
+The walker channels between the chain strips hold little logic, and a 46% average
+over the whole L would leave the lanes' region far fuller than that. We therefore
+size the L so that the region below the chain strips starts at 46%, and lower it
+where the crossbar congests. The strips stand in the north 171 um of the west leg
+(166.6 um tall, 170.6 um with halos), and everything else is the region below them.
+
+.. list-table:: First estimate of the L (um2)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - region
+     - area
+     - macros
+     - halos
+     - placeable
+     - cells
+     - utilization
+   * - below the chain strips
+     - 37,785
+     - 15,258
+     - 3,528
+     - 19,000
+     - 8,740
+     - 46%
+   * - chain strips and walker channels
+     - 28,215
+     - 13,548
+     - 3,055
+     - 11,612
+     - 760
+     - 7%
+   * - whole L
+     - 66,000
+     - 28,805
+     - 6,583
+     - 30,612
+     - 9,500
+     - 31%
+
+Placement follows the data flow:
+
+- The four chain strips stand upright in the north of the west leg, in two mirrored
+  pairs whose pin edges face a walker channel of about 25 um (two pairs take
+  131 um of the leg's 165 um). The chain arbiters, the age matrix and the walkers
+  sit in those channels.
+- The head macros and insert sit on the west edge, next to the stream pins and south
+  of the chain strips.
+- The window banks are spread along the L with their pin edges toward the lanes,
+  which sit at the elbow below the notch's inner corner. Two rows of banks are 94 um
+  tall, and the first trial placement decides how the eight banks split between the
+  legs.
+- The match lists and output sit at the notch's inner corner, with the output pins
+  on the notch's south edge.
+- Macros are placed unrotated (R0, MX, MY or R180) on the placement grid and flush
+  with the core's edge where they meet it.
+
+The west edge carries the 148 stream pins, the notch's south edge (165 um) the 130
+match pins, and the south edge the 21 clock, reset and scan pins. The notch carries
+no rows, cells or wires. Signals are routed on M1 to M7.
+
+Power and IR drop
+-----------------
+
+The grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh that carries
+the block's supply pins. The macros' M4 supply pins are strapped from M5 over each
+macro. The grid is fed at the M9 straps, where the engine's grid lands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - load
+     - mW
+     - basis
+   * - 8 window banks at 2 mW
+     - 16
+     - the specification's estimate
+   * - 2 head macros at 2.5 mW
+     - 5
+     - the specification's estimate
+   * - 4 chain macros at 3 mW
+     - 12
+     - the specification's estimate
+   * - logic
+     - about 25
+     - estimate until the workload run gives the activity
+   * - total
+     - about 58
+     -
+
+The limit is a static drop of 3% of the supply on each rail, VDD and VSS counted
+separately. fife-mf is the lower level of the engine. Drops add across levels,
+and this 3% is the block's own share, measured from its M9 supply pins to every cell
+and macro pin. The engine and chip grids above must hold their own drop within what
+the chip's budget leaves after it.
+
+Spares and stepping B
+---------------------
+
+Spare clusters are placed by region, with a column down each walker channel, so
+that every point of every row lies within 20 um (straight-line distance) of a
+cluster centre. Inputs are tied through tie cells, and the spares' nets are routed
+on M2 and above, so that an ECO can cut them without touching M1. The spare scan
+flops are stitched into the chains.
+
+.. list-table:: One cluster (kit areas)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - cells
+     - count
+     - um2
+   * - NAND2x1, NAND3x1, NOR2x1, NOR4xp25, AOI22x1, AO22x1, INVx1
+     - 3 each
+     - 2.23
+   * - BUFx2
+     - 4
+     - 0.29
+   * - SDFHx1 (scan flop)
+     - 1
+     - 0.36
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - 0.09
+   * - total
+     -
+     - 2.97
+
+A 28 um square pitch keeps every point within 19.8 um of a centre, which would take
+about 39 clusters over the 30,612 um2 of placeable area. The walker channels each
+need their own column and the L's edges and halos break the pitch. We plan about
+70 clusters, 208 um2 or 2.2% of the cell area, against the floor of 2%. Both
+figures are checked by script on the placed design.
+
+Stepping B is a metal-only respin with two changes, each a script on the routed base
+database, each using at most 30 spare gates. Every cell, and every layer through M1
+and V0, stays as in the base.
+
+1. **Oldest-position grant.** When walkers meet on a chain bank, the grant goes to
+   the walker holding the oldest position instead of the round-robin winner. The
+   arbiters' priority inputs are moved from the per-bank matrices to the age matrix,
+   which sits beside them, and the change is a rewiring and a few spare buffers.
+2. **Far rule.** With the reserved configuration bit set, a candidate more than
+   4 KB away needs 5 equal bytes. Insert already keeps the packet's bit 32 in a
+   register. A spare scan flop loads it with the base's own setting enable, and
+   about 21 spare gates (a 12-bit OR for a distance above 4,096, a length-of-4
+   detect, the join, and an AO22 with an inverter in place of the mux that the kit
+   lacks) make the output skip a list's first entry also when it has length 4 and
+   distance above 4,096. Settings change only when the pipeline is empty, so one
+   flop is enough.
+
+Both changes are written as RTL patches in the first milestone and counted in cells
+on the first base netlist, before the outline is frozen.
+
+Estimates
+---------
+
+These figures rest on the typical-only SRAM timing views or on first estimates, and
+are replaced by measured ones as the flow reaches them: the macro access and setup
+in the chain loop and window read budgets, the macro power, the logic power, the
+flop, cell and area counts, the L's regions and utilization, and the number of
+spare clusters.
