@@ -1,0 +1,1136 @@
+// Self-checking top-level testbench of the match finder
+`timescale 1ns/1ps
+
+// Stream source, reference model and data generators
+package fife_mf_tb_pkg;
+
+  localparam int BLOCK_MAX = 16384;
+  localparam int GEN_MAX = BLOCK_MAX + 256;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  keep;
+    bit           user;
+    bit           last;
+    int           gap;
+    bit           mark;
+  } beat_t;
+
+  function automatic logic [127:0] config_word(int depth, int min_match, int stop_len, int window_log2);
+    logic [127:0] word = '0;
+    word[6:0] = 7'(depth);
+    word[10:8] = 3'(min_match);
+    word[21:16] = 6'(stop_len);
+    word[27:24] = 4'(window_log2);
+    return word;
+  endfunction
+
+  function automatic bit [31:0] xorshift(bit [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic string beat_text(logic [127:0] beat);
+    string text;
+    text = $sformatf("pos %0d count %0d list_end %0b block_end %0b", beat[13:0], beat[16:14],
+                     beat[17], beat[18]);
+    for (int slot = 0; slot < 4; slot++)
+      text = {text, $sformatf(" (%0d,%0d)", beat[19 + 20 * slot +: 6], beat[25 + 20 * slot +: 14])};
+    if (beat[127:99] != 0) text = {text, $sformatf(" reserved %h", beat[127:99])};
+    return text;
+  endfunction
+
+  class match_bench;
+
+    // Random numbers
+    // Our own generators keep a run identical between simulators and independent of any reseeding
+    // of $urandom. Stalls draw from a second sequence, so the stream does not depend on the design's timing.
+    bit [31:0] rng_state = 32'h1234_5678;
+    bit [31:0] stall_state = 32'h8765_4321;
+
+    function void seed_from(int unsigned seed, string name);
+      rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+      for (int index = 0; index < name.len(); index++)
+        rng_state = (rng_state << 5) ^ (rng_state >> 27) ^ 32'(name[index]);
+      if (rng_state == 0) rng_state = 1;
+      stall_state = rng_state ^ 32'h5A5A_0F0F;
+      if (stall_state == 0) stall_state = 1;
+    endfunction
+
+    function bit [31:0] rnd();
+      rng_state = xorshift(rng_state);
+      return rng_state;
+    endfunction
+
+    function int rnd_range(int low, int high);
+      return low + int'(rnd() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(rnd() % 100) < percent;
+    endfunction
+
+    // Calls are kept one per statement, because argument order differs between simulators.
+    function logic [127:0] random_word();
+      logic [127:0] word;
+      for (int index = 0; index < 4; index++) word[32 * index +: 32] = rnd();
+      return word;
+    endfunction
+
+    function bit stall_chance(int percent);
+      stall_state = xorshift(stall_state);
+      return int'(stall_state % 100) < percent;
+    endfunction
+
+    function int stall_range(int low, int high);
+      stall_state = xorshift(stall_state);
+      return low + int'(stall_state % (high - low + 1));
+    endfunction
+
+    // -------------------------------------------------------------------
+    // Reference model of the match rules
+
+    int unsigned cfg_depth;
+    int unsigned cfg_min_match;
+    int unsigned cfg_stop_len;
+    int unsigned cfg_window_log2;
+
+    byte unsigned block_bytes [BLOCK_MAX];
+    int           block_length = 0;
+    bit           block_open = 0;
+    int           block_count = 0;
+    longint       position_total = 0;
+
+    bit           head_valid [4096];
+    int           head_position [4096];
+    int           first_candidate [BLOCK_MAX];
+    int           prior_position [BLOCK_MAX];
+    bit [4:0]     check_value [BLOCK_MAX];
+
+    logic [127:0] expect_q [$];
+    int           expect_block_q [$];
+
+    function new();
+      model_reset();
+    endfunction
+
+    function void model_reset();
+      cfg_depth = 32;
+      cfg_min_match = 4;
+      cfg_stop_len = 32;
+      cfg_window_log2 = 14;
+      block_length = 0;
+      block_open = 0;
+      expect_q.delete();
+      expect_block_q.delete();
+    endfunction
+
+    function void model_config(logic [127:0] data);
+      int unsigned depth = data[6:0];
+      int unsigned min_match = data[10:8];
+      int unsigned stop_len = data[21:16];
+      int unsigned window_log2 = data[27:24];
+      cfg_depth = (depth == 0) ? 1 : (depth > 64) ? 64 : depth;
+      cfg_min_match = (min_match < 4) ? 4 : (min_match > 6) ? 6 : min_match;
+      cfg_stop_len = (stop_len < 5) ? 5 : (stop_len > 33) ? 33 : stop_len;
+      cfg_window_log2 = (window_log2 < 8) ? 8 : (window_log2 > 14) ? 14 : window_log2;
+    endfunction
+
+    function logic [127:0] pack_beat(int position, int count, bit list_end, bit block_end,
+                                     int lengths [8], int distances [8], int first);
+      logic [127:0] beat = '0;
+      beat[13:0] = 14'(position);
+      beat[16:14] = 3'(count);
+      beat[17] = list_end;
+      beat[18] = block_end;
+      for (int slot = 0; slot < count; slot++) begin
+        beat[19 + 20 * slot +: 6] = 6'(lengths[first + slot]);
+        beat[25 + 20 * slot +: 14] = 14'(distances[first + slot]);
+      end
+      return beat;
+    endfunction
+
+    function void model_position(int position, int length);
+      int lengths [8];
+      int distances [8];
+      int listed = 0;
+      int first;
+      int kept;
+      bit block_end = (position == length - 1);
+
+      // Chain walk
+      if (position + 4 <= length) begin
+        int candidate = first_candidate[position];
+        int visited = 0;
+        int limit = (length - position < 32) ? length - position : 32;
+        forever begin
+          int next;
+          if (candidate < 0 || candidate >= position) break;
+          if (position - candidate >= (1 << cfg_window_log2)) break;
+          visited++;
+          if (check_value[candidate] == check_value[position]) begin
+            int run = 0;
+            while (run < limit && block_bytes[candidate + run] == block_bytes[position + run]) run++;
+            if (run >= 4 && (listed == 0 || run > lengths[listed - 1])) begin
+              if (listed == 8) begin
+                for (int slot = 0; slot < 7; slot++) begin
+                  lengths[slot] = lengths[slot + 1];
+                  distances[slot] = distances[slot + 1];
+                end
+                listed = 7;
+              end
+              lengths[listed] = run;
+              distances[listed] = position - candidate;
+              listed++;
+              if (run >= cfg_stop_len) break;
+            end
+          end
+          if (visited == cfg_depth) break;
+          next = prior_position[candidate];
+          if (next >= candidate) break;
+          candidate = next;
+        end
+      end
+
+      // Minimum match and packing
+      first = 0;
+      while (first < listed && lengths[first] < cfg_min_match) first++;
+      kept = listed - first;
+      if (kept <= 4) begin
+        expect_q.push_back(pack_beat(position, kept, 1, block_end, lengths, distances, first));
+        expect_block_q.push_back(block_count);
+      end else begin
+        expect_q.push_back(pack_beat(position, 4, 0, 0, lengths, distances, first));
+        expect_block_q.push_back(block_count);
+        expect_q.push_back(pack_beat(position, kept - 4, 1, block_end, lengths, distances, first + 4));
+        expect_block_q.push_back(block_count);
+      end
+    endfunction
+
+    function void model_block();
+      int length = block_length;
+      for (int bucket = 0; bucket < 4096; bucket++) head_valid[bucket] = 0;
+
+      // Head and chain insert
+      for (int position = 0; position + 4 <= length; position++) begin
+        bit [31:0] gram;
+        bit [31:0] hash;
+        int bucket;
+        gram = {block_bytes[position + 3], block_bytes[position + 2],
+                block_bytes[position + 1], block_bytes[position]};
+        hash = gram * 32'd2654435761;
+        bucket = int'(hash[31:20]);
+        check_value[position] = hash[19:15];
+        if (head_valid[bucket]) begin
+          first_candidate[position] = head_position[bucket];
+          prior_position[position] = head_position[bucket];
+        end else begin
+          first_candidate[position] = -1;
+          prior_position[position] = position;
+        end
+        head_position[bucket] = position;
+        head_valid[bucket] = 1;
+      end
+
+      for (int position = 0; position < length; position++) model_position(position, length);
+      position_total += length;
+      block_count++;
+    endfunction
+
+    // One stream beat as the design takes it
+    function void model_beat(logic [127:0] data, logic [15:0] keep, bit user, bit last);
+      int bytes = 0;
+      if (user) begin
+        if (!block_open) model_config(data);
+        return;
+      end
+      while (bytes < 16 && keep[bytes]) bytes++;
+      for (int index = 0; index < bytes; index++) begin
+        if (block_length < BLOCK_MAX) begin
+          block_bytes[block_length] = data[8 * index +: 8];
+          block_length++;
+        end
+      end
+      if (bytes > 0) block_open = 1;
+      if (last) begin
+        if (block_length > 0) model_block();
+        block_length = 0;
+        block_open = 0;
+      end
+    endfunction
+
+    // -------------------------------------------------------------------
+    // Stream source
+
+    beat_t drive_q [$];
+    int    in_gap_percent = 0;
+    int    in_gap_max = 1;
+
+    function void push_beat(logic [127:0] data, logic [15:0] keep, bit user, bit last, bit mark = 0);
+      beat_t beat;
+      beat.data = data;
+      beat.keep = keep;
+      beat.user = user;
+      beat.last = last;
+      beat.gap = (in_gap_percent > 0 && chance(in_gap_percent)) ? rnd_range(1, in_gap_max) : 0;
+      beat.mark = mark;
+      drive_q.push_back(beat);
+      model_beat(data, keep, user, last);
+    endfunction
+
+    function void push_config(int depth, int min_match, int stop_len, int window_log2);
+      logic [127:0] word = config_word(depth, min_match, stop_len, window_log2);
+      logic [15:0] keep;
+      bit last;
+
+      // Ignored fields carry noise. The far rule bit stays 0, so the same runs hold for both steppings.
+      word[127:33] = 95'(random_word());
+      word[7] = rnd() & 1;
+      word[15:11] = 5'(rnd());
+      word[23:22] = 2'(rnd());
+      word[31:28] = 4'(rnd());
+      keep = 16'(rnd());
+      last = rnd() & 1;
+      push_beat(word, keep, 1, last);
+    endfunction
+
+    // Random settings, some outside their ranges
+    function void push_random_config();
+      int depth = chance(20) ? rnd_range(0, 127) : rnd_range(1, 64);
+      int min_low = chance(20) ? 0 : 4;
+      int min_high = chance(20) ? 7 : 6;
+      int min_match = rnd_range(min_low, min_high);
+      int stop_len = chance(20) ? rnd_range(0, 63) : rnd_range(5, 33);
+      int window_log2 = chance(20) ? rnd_range(0, 15) : rnd_range(8, 14);
+      push_config(depth, min_match, stop_len, window_log2);
+    endfunction
+
+    // Any settings at all
+    function void push_wild_config();
+      int depth = rnd_range(0, 127);
+      int min_match = rnd_range(0, 7);
+      int stop_len = rnd_range(0, 63);
+      int window_log2 = rnd_range(0, 15);
+      push_config(depth, min_match, stop_len, window_log2);
+    endfunction
+
+    byte unsigned gen [GEN_MAX];
+    int           gen_length = 0;
+
+    // Send gen[0 .. length-1] as one block, optionally with a packet inside it.
+    function void push_block(int length, bit empty_tail = 0, int inner_config_at = -1,
+                             bit mark_first = 0);
+      int offset = 0;
+      int beat_index = 0;
+      while (offset < length) begin
+        int take = (length - offset < 16) ? length - offset : 16;
+        logic [127:0] data = random_word();
+        logic [15:0] keep = '0;
+        bit last;
+        for (int index = 0; index < take; index++) begin
+          data[8 * index +: 8] = gen[offset + index];
+          keep[index] = 1;
+        end
+        offset += take;
+        last = (offset >= length) && !empty_tail;
+        push_beat(data, keep, 0, last, mark_first && beat_index == 0);
+        beat_index++;
+        if (beat_index == inner_config_at && offset < length) push_wild_config();
+      end
+      if (empty_tail) push_beat(random_word(), 16'h0000, 0, 1);
+    endfunction
+
+    // -------------------------------------------------------------------
+    // Data generators
+
+    function void gen_random(int length, int alphabet);
+      for (int index = 0; index < length; index++) gen[index] = 8'(rnd() % alphabet);
+      gen_length = length;
+    endfunction
+
+    // Literals from an alphabet mixed with copies of earlier bytes
+    function void gen_repeats(int length, int alphabet, int copy_percent, int max_distance, int max_copy);
+      int position = 0;
+      while (position < length) begin
+        if (position > 4 && chance(copy_percent)) begin
+          int reach = (position < max_distance) ? position : max_distance;
+          int distance = rnd_range(1, reach);
+          int run = rnd_range(3, max_copy);
+          for (int index = 0; index < run && position < length; index++) begin
+            gen[position] = gen[position - distance];
+            position++;
+          end
+        end else begin
+          int run = rnd_range(1, 12);
+          for (int index = 0; index < run && position < length; index++) begin
+            gen[position] = 8'(rnd() % alphabet);
+            position++;
+          end
+        end
+      end
+      gen_length = length;
+    endfunction
+
+    // Text from a small vocabulary, with an occasional long quote of earlier text
+    function void gen_text(int length);
+      byte unsigned words [48][10];
+      int word_length [48];
+      int position = 0;
+      for (int word = 0; word < 48; word++) begin
+        word_length[word] = rnd_range(2, 9);
+        for (int index = 0; index < 10; index++) words[word][index] = 8'(8'h61 + rnd() % 26);
+      end
+      while (position < length) begin
+        if (position > 200 && chance(4)) begin
+          int distance = rnd_range(40, (position < 4000) ? position : 4000);
+          int run = rnd_range(8, 60);
+          for (int index = 0; index < run && position < length; index++) begin
+            gen[position] = gen[position - distance];
+            position++;
+          end
+        end else begin
+          int word = chance(70) ? rnd_range(0, 15) : rnd_range(0, 47);
+          for (int index = 0; index < word_length[word] && position < length; index++) begin
+            gen[position] = words[word][index];
+            position++;
+          end
+          if (position < length) begin
+            gen[position] = chance(90) ? 8'h20 : (chance(50) ? 8'h2c : 8'h0a);
+            position++;
+          end
+        end
+      end
+      gen_length = length;
+    endfunction
+
+    // A 32-byte period whose 32 grams fall in 32 different buckets, or 0 when none is found
+    function bit gen_period(int length);
+      byte unsigned pattern [32];
+      bit found = 0;
+      for (int attempt = 0; attempt < 1000 && !found; attempt++) begin
+        bit used [4096];
+        found = 1;
+        for (int index = 0; index < 32; index++) pattern[index] = 8'(rnd());
+        for (int bucket = 0; bucket < 4096; bucket++) used[bucket] = 0;
+        for (int start = 0; start < 32; start++) begin
+          bit [31:0] gram;
+          bit [31:0] hash;
+          gram = {pattern[(start + 3) % 32], pattern[(start + 2) % 32],
+                  pattern[(start + 1) % 32], pattern[start]};
+          hash = gram * 32'd2654435761;
+          if (used[hash[31:20]]) found = 0;
+          used[hash[31:20]] = 1;
+        end
+      end
+      for (int index = 0; index < length; index++) gen[index] = pattern[index % 32];
+      gen_length = length;
+      return found;
+    endfunction
+
+    function void push_random_block(int max_length);
+      int length = chance(20) ? rnd_range(1, 40) : rnd_range(41, max_length);
+      int kind = rnd_range(0, 3);
+      int alphabet = rnd_range(2, 256);
+      int copy_percent = rnd_range(5, 60);
+      int max_distance = rnd_range(8, 16000);
+      int max_copy = rnd_range(4, 70);
+      bit empty_tail = chance(10);
+      int inner_config_at = chance(15) ? rnd_range(1, 8) : -1;
+      case (kind)
+        0: gen_random(length, alphabet);
+        1: gen_repeats(length, alphabet, copy_percent, max_distance, max_copy);
+        2: gen_text(length);
+        default: gen_repeats(length, 4, 30, 300, 40);
+      endcase
+      push_block(gen_length, empty_tail, inner_config_at);
+    endfunction
+
+  endclass
+
+endpackage
+
+module fife_mf_tb;
+
+  import fife_mf_tb_pkg::*;
+
+  localparam int PROGRESS_LIMIT = 8000;
+  localparam int INTAKE_LIMIT = 20000;
+  localparam int SWEEP_LIMIT = 2000;
+  localparam int GOLDEN_IN_MAX = 8192;
+  localparam int GOLDEN_OUT_MAX = 65536;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic         scan_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+  logic [127:0] s_axis_tdata;
+  logic [15:0]  s_axis_tkeep;
+  logic         s_axis_tuser;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
+  wire          s_axis_tready;
+  wire  [127:0] m_data;
+  wire          m_valid;
+  logic         m_ready;
+
+  fife_mf dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_clk     (scan_clk),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .s_axis_tdata (s_axis_tdata),
+    .s_axis_tkeep (s_axis_tkeep),
+    .s_axis_tuser (s_axis_tuser),
+    .s_axis_tlast (s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_data       (m_data),
+    .m_valid      (m_valid),
+    .m_ready      (m_ready)
+  );
+
+  // Run settings
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         period_ns = 1.0;
+  longint      cycle_limit = 600000;
+
+  match_bench bench;
+
+  // Failure
+  longint cycle = 0;
+  bit     failed = 0;
+
+  function automatic void fail(string message);
+    if (!failed) begin
+      failed = 1;
+      $display("[cycle %0d] %s", cycle, message);
+      $display("BENCH FAIL");
+      $fatal(1, "bench failure");
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Output checks
+
+  int     out_stall_percent = 0;
+  int     out_burst_max = 1;
+  bit     out_hold_low = 0;
+  int     out_burst_left = 0;
+  bit     out_draw = 1;
+  longint out_beats = 0;
+  longint out_block_ends = 0;
+  longint last_block_end_cycle = -1;
+  longint out_idle = 0;
+  bit     held_valid = 0;
+  logic [127:0] held_data = '0;
+
+  function automatic void check_beat(logic [127:0] seen);
+    logic [127:0] expected;
+    int block;
+    if (bench.expect_q.size() == 0) begin
+      fail($sformatf("extra output beat %0d: seen %s", out_beats, beat_text(seen)));
+      return;
+    end
+    expected = bench.expect_q.pop_front();
+    block = bench.expect_block_q.pop_front();
+    if (seen !== expected) begin
+      fail($sformatf("output beat %0d (block %0d) differs\n  expected %s\n  seen     %s",
+                     out_beats, block, beat_text(expected), beat_text(seen)));
+      return;
+    end
+    out_beats++;
+    if (seen[18]) begin
+      out_block_ends++;
+      last_block_end_cycle = cycle;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Clocks and reset
+
+  bit     reset_acted = 0;
+  bit     in_take = 0;
+  longint accepted_beats = 0;
+  longint mark_cycle = -1;
+  longint intake_idle = 0;
+  longint release_cycle = -1;
+  longint first_ready_cycle = -1;
+  longint first_take_cycle = -1;
+  bit     valid_at_fall = 0;
+  longint out_beats_at_fall = 0;
+
+  initial begin
+    clk = 0;
+    scan_clk = 0;
+    rst_n = 1;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tuser = 0;
+    s_axis_tlast = 0;
+    s_axis_tvalid = 0;
+    m_ready = 0;
+  end
+
+  // Reset edges fall at a fraction of the cycle after a rising clock edge, never on one.
+  task automatic reset_fall(real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    valid_at_fall = s_axis_tvalid;
+    out_beats_at_fall = out_beats;
+    rst_n = 0;
+    reset_acted = 1;
+    held_valid = 0;
+    bench.model_reset();
+    bench.drive_q.delete();
+  endtask
+
+  task automatic reset_rise(real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1;
+    release_cycle = cycle;
+    first_ready_cycle = -1;
+    first_take_cycle = -1;
+  endtask
+
+  // Both handshakes must drop as soon as reset is asserted, without waiting for an edge.
+  always @(negedge rst_n) begin
+    #(period_ns * 0.01);
+    if (s_axis_tready !== 1'b0) fail("s_axis_tready is not 0 right after rst_n fell");
+    if (m_valid !== 1'b0) fail("m_valid is not 0 right after rst_n fell");
+  end
+
+  always @(s_axis_tready or m_valid) begin
+    if (reset_acted && rst_n === 1'b0) begin
+      if (s_axis_tready === 1'b1) fail("s_axis_tready rose while rst_n is low");
+      if (m_valid === 1'b1) fail("m_valid rose while rst_n is low");
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Cycle loop
+
+  // Inputs change a quarter period after the rising edge and outputs are sampled just before the
+  // next one, so no sample races the design's registers, in RTL or in a netlist.
+
+  task automatic drive();
+    if (in_take) begin
+      in_take = 0;
+      s_axis_tvalid = 0;
+      if (bench.drive_q.size() > 0) void'(bench.drive_q.pop_front());
+    end
+    if (!s_axis_tvalid && bench.drive_q.size() > 0 && bench.drive_q[0].gap > 0) begin
+      bench.drive_q[0].gap--;
+    end else if (bench.drive_q.size() > 0) begin
+      s_axis_tvalid = 1;
+      s_axis_tdata = bench.drive_q[0].data;
+      s_axis_tkeep = bench.drive_q[0].keep;
+      s_axis_tuser = bench.drive_q[0].user;
+      s_axis_tlast = bench.drive_q[0].last;
+    end else begin
+      s_axis_tvalid = 0;
+    end
+
+    if (out_hold_low) begin
+      m_ready = 0;
+    end else if (out_stall_percent == 0) begin
+      m_ready = 1;
+    end else begin
+      if (out_burst_left == 0) begin
+        out_draw = !bench.stall_chance(out_stall_percent);
+        out_burst_left = bench.stall_range(1, out_burst_max);
+      end
+      out_burst_left--;
+      m_ready = out_draw;
+    end
+  endtask
+
+  task automatic sample();
+    if (reset_acted) begin
+      if ($isunknown(m_valid)) fail("m_valid is unknown after reset");
+      if ($isunknown(s_axis_tready)) fail("s_axis_tready is unknown after reset");
+    end
+
+    if (!rst_n) begin
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready is 1 while rst_n is low");
+      if (m_valid !== 1'b0) fail("m_valid is 1 while rst_n is low");
+      return;
+    end
+    if (!reset_acted) return;
+
+    // Intake handshake
+    if (s_axis_tready === 1'b1 && first_ready_cycle < 0) begin
+      first_ready_cycle = cycle;
+      if (release_cycle >= 0 && cycle - release_cycle > SWEEP_LIMIT)
+        fail($sformatf("s_axis_tready first rose %0d cycles after reset", cycle - release_cycle));
+    end
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (first_take_cycle < 0) first_take_cycle = cycle;
+      in_take = 1;
+      accepted_beats++;
+      intake_idle = 0;
+      if (bench.drive_q.size() > 0 && bench.drive_q[0].mark) mark_cycle = cycle;
+    end else if (bench.drive_q.size() > 0 && m_ready) begin
+      intake_idle++;
+    end
+    if (release_cycle >= 0 && first_ready_cycle < 0 && cycle - release_cycle > SWEEP_LIMIT)
+      fail($sformatf("s_axis_tready still low %0d cycles after reset", cycle - release_cycle));
+    if (intake_idle > INTAKE_LIMIT)
+      fail($sformatf("no stream beat accepted and no output for %0d cycles, %0d beats waiting",
+                     intake_idle, bench.drive_q.size()));
+
+    // Output held while stalled
+    if (held_valid) begin
+      if (m_valid !== 1'b1) fail("m_valid fell while m_ready was low");
+      else if (m_data !== held_data)
+        fail($sformatf("m_data changed while m_ready was low\n  before %s\n  now    %s",
+                       beat_text(held_data), beat_text(m_data)));
+    end
+    held_valid = m_valid && !m_ready;
+    held_data = m_data;
+
+    // Output handshake
+    if (m_valid && m_ready) begin
+      check_beat(m_data);
+      out_idle = 0;
+      intake_idle = 0;
+    end else if (bench.expect_q.size() > 0 && m_ready) begin
+      out_idle++;
+      if (out_idle > PROGRESS_LIMIT)
+        fail($sformatf("no output beat for %0d ready cycles, next expected %s", out_idle,
+                       beat_text(bench.expect_q[0])));
+    end
+
+    if (cycle > cycle_limit) fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+  endtask
+
+  task automatic cycle_loop();
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(period_ns * 0.25);
+      drive();
+      #(period_ns * 0.65);
+      sample();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Shared steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Wait until every queued beat is taken and every expected beat has left.
+  task automatic wait_drained();
+    while (bench.drive_q.size() > 0 || bench.expect_q.size() > 0 || s_axis_tvalid) @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(longint count);
+    longint target = accepted_beats + count;
+    while (accepted_beats < target) @(posedge clk);
+  endtask
+
+  task automatic wait_block_ends(longint count);
+    while (out_block_ends < count) @(posedge clk);
+  endtask
+
+  task automatic finish_pass();
+    wait_drained();
+
+    // Nothing more may leave
+    out_stall_percent = 0;
+    out_hold_low = 0;
+    wait_cycles(400);
+    $display("checked %0d output beats of %0d blocks, %0d positions, %0d stream beats",
+             out_beats, bench.block_count, bench.position_total, accepted_beats);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic start_reset();
+    wait_cycles(2);
+    reset_fall(0.4);
+    wait_cycles(8);
+    reset_rise(0.6);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    int blocks = 3;
+    longint bytes = 0;
+    longint cycles;
+    cycle_limit = 1500000;
+
+    // Conflict-free stream at depth 32 without an early stop
+    bench.push_config(32, 4, 33, 14);
+    if (!bench.gen_period(BLOCK_MAX)) fail("no 32-byte period with 32 distinct buckets was found");
+    for (int block = 0; block < blocks; block++) begin
+      bench.push_block(BLOCK_MAX, 0, -1, block == 0);
+      bytes += BLOCK_MAX;
+    end
+    wait_block_ends(blocks);
+    cycles = last_block_end_cycle - mark_cycle + 1;
+    $display("period stream: %0d bytes in %0d cycles from cycle %0d", bytes, cycles, mark_cycle);
+    $display("FIGURE throughput_mbps %0d", bytes * 1000 / cycles);
+    $display("FIGURE steady_start_ns %0d", longint'(mark_cycle * period_ns));
+    $display("FIGURE steady_end_ns %0d", longint'(last_block_end_cycle * period_ns));
+    wait_drained();
+
+    // Mixed data at the default settings
+    bench.push_config(32, 4, 32, 14);
+    bench.gen_text(8192);
+    bench.push_block(bench.gen_length, 0, -1, 1);
+    bench.gen_repeats(4096, 256, 40, 2000, 40);
+    bench.push_block(bench.gen_length);
+    wait_block_ends(blocks + 2);
+    cycles = last_block_end_cycle - mark_cycle + 1;
+    $display("mixed stream: %0d bytes in %0d cycles", 8192 + 4096, cycles);
+    $display("FIGURE mixed_mbps %0d", longint'(8192 + 4096) * 1000 / cycles);
+  endtask
+
+  task automatic run_stalls();
+    bench.in_gap_percent = 30;
+    bench.in_gap_max = 6;
+    out_stall_percent = 35;
+    out_burst_max = 12;
+    for (int block = 0; block < 20; block++) begin
+      if (bench.chance(60)) bench.push_random_config();
+      if (bench.chance(10)) bench.push_random_config();
+      bench.push_random_block(1500);
+
+      // Now and then the output is held long enough to fill every buffer.
+      if (bench.chance(25)) begin
+        int delay = bench.rnd_range(20, 400);
+        int hold = bench.rnd_range(100, 1500);
+        wait_cycles(delay);
+        out_hold_low = 1;
+        wait_cycles(hold);
+        out_hold_low = 0;
+      end
+      if (bench.chance(30)) wait_drained();
+    end
+  endtask
+
+  task automatic run_turnover();
+    // The tail repeats the head, so the last walks reach position 0 while the next block starts.
+    for (int block = 0; block < 3; block++) begin
+      int length = (block == 2) ? BLOCK_MAX + 40 : BLOCK_MAX;
+      bench.gen_random(length, 256);
+      for (int index = 0; index < 40; index++) bench.gen[BLOCK_MAX - 40 + index] = bench.gen[index];
+      for (int index = 0; index < 64; index++) bench.gen[8000 + index] = bench.gen[index + 5];
+      bench.push_block(length);
+    end
+    wait_drained();
+
+    // Short blocks that repeat the previous block
+    bench.gen_repeats(600, 16, 20, 500, 30);
+    bench.push_block(bench.gen_length);
+    bench.push_block(bench.gen_length);
+    bench.push_block(bench.gen_length);
+  endtask
+
+  task automatic run_config();
+    int depths [6] = '{1, 64, 0, 100, 32, 7};
+    int mins [6] = '{4, 5, 6, 2, 7, 5};
+    int stops [6] = '{5, 32, 33, 3, 40, 12};
+    int windows [6] = '{8, 10, 12, 14, 5, 15};
+    longint base;
+    out_stall_percent = 10;
+    out_burst_max = 4;
+
+    // Settings across their ranges and past them, each with an ignored packet inside the block
+    for (int index = 0; index < 6; index++) begin
+      bench.push_config(depths[index], mins[index], stops[index], windows[index]);
+      if (windows[index] == 12) bench.gen_repeats(5000, 64, 25, 5000, 40);
+      else bench.gen_repeats(1200, (index % 2) ? 4 : 64, 35, 3000, 40);
+      bench.push_block(bench.gen_length, 0, index + 2);
+    end
+    wait_drained();
+
+    // Minimum match changes while the earlier lists are held back
+    out_stall_percent = 0;
+    base = out_beats;
+    bench.push_config(32, 4, 32, 14);
+    bench.gen_repeats(1500, 8, 30, 1000, 36);
+    bench.push_block(bench.gen_length);
+    bench.push_config(32, 6, 32, 14);
+    bench.push_block(bench.gen_length, 0, 3);
+    while (out_beats < base + 400) @(posedge clk);
+    out_hold_low = 1;
+    wait_cycles(3000);
+    out_hold_low = 0;
+    bench.push_config(1, 5, 5, 9);
+    bench.push_block(bench.gen_length);
+    wait_drained();
+
+    // Fast walks over near repeats, so walks start as soon as their chain entries are written.
+    // Each block follows different data, so an entry read too early shows as a wrong list.
+    for (int index = 0; index < 4; index++) begin
+      bench.push_config(index < 2 ? 1 : 2, 4, 5, 14);
+      bench.gen_repeats(1500, 3 + index, 70, 1 + index, 40);
+      bench.push_block(bench.gen_length);
+    end
+    wait_drained();
+
+    // A packet after an empty block, then changes under stalls
+    bench.push_beat('0, 16'h0000, 0, 1);
+    bench.push_config(64, 4, 33, 14);
+    bench.in_gap_percent = 20;
+    bench.in_gap_max = 3;
+    out_stall_percent = 30;
+    out_burst_max = 8;
+    bench.gen_repeats(1000, 2, 20, 200, 40);
+    bench.push_block(bench.gen_length);
+    bench.push_config(3, 6, 20, 11);
+    bench.push_block(bench.gen_length);
+  endtask
+
+  task automatic run_reset();
+    byte unsigned saved [GEN_MAX];
+    int saved_length;
+    longint base;
+    bench.in_gap_percent = 15;
+    bench.in_gap_max = 3;
+    out_stall_percent = 20;
+    out_burst_max = 5;
+
+    // Mid-block with the stream valid, after settings that the reset must clear
+    bench.in_gap_percent = 0;
+    bench.push_config(8, 6, 12, 10);
+    bench.gen_repeats(3000, 32, 30, 2000, 40);
+    saved = bench.gen;
+    saved_length = bench.gen_length;
+    bench.push_block(saved_length);
+    wait_accepted(90);
+    reset_fall(0.45);
+    if (!valid_at_fall) fail("the stream was not valid when reset fell");
+    $display("reset fell with the stream valid after %0d beats had left", out_beats_at_fall);
+
+    // The next block waits on the bus through reset and the sweep.
+    bench.gen = saved;
+    bench.push_block(saved_length);
+    bench.in_gap_percent = 15;
+    wait_cycles(5);
+    reset_rise(0.55);
+    while (first_ready_cycle < 0) @(posedge clk);
+    if (first_take_cycle != first_ready_cycle)
+      fail("the first beat after reset was not taken when s_axis_tready first rose");
+    $display("s_axis_tready rose %0d cycles after reset", first_ready_cycle - release_cycle);
+    wait_drained();
+
+    // Output backed up at reset
+    bench.gen_repeats(2000, 8, 30, 1000, 40);
+    saved = bench.gen;
+    saved_length = bench.gen_length;
+    base = out_beats;
+    bench.push_block(saved_length);
+    while (out_beats < base + 300) @(posedge clk);
+    out_hold_low = 1;
+    wait_cycles(1500);
+    reset_fall(0.3);
+    bench.gen = saved;
+    bench.push_block(saved_length);
+    wait_cycles(3);
+    out_hold_low = 0;
+    reset_rise(0.7);
+    wait_drained();
+
+    // Reset while a packet waits for the earlier lists to leave
+    bench.in_gap_percent = 0;
+    bench.gen_repeats(1500, 8, 30, 1000, 40);
+    base = out_beats;
+    bench.push_block(bench.gen_length);
+    bench.push_config(4, 6, 5, 8);
+    bench.push_block(bench.gen_length);
+    while (out_beats < base + 200) @(posedge clk);
+    out_hold_low = 1;
+    wait_cycles(800);
+    reset_fall(0.35);
+    bench.push_block(bench.gen_length);
+    wait_cycles(3);
+    out_hold_low = 0;
+    reset_rise(0.65);
+    wait_drained();
+
+    // Reset again during the head sweep
+    bench.gen_random(700, 256);
+    bench.push_block(bench.gen_length);
+    wait_cycles(100);
+    reset_fall(0.5);
+    wait_cycles(4);
+    reset_rise(0.5);
+    wait_cycles(60);
+    reset_fall(0.5);
+    bench.gen_repeats(900, 16, 30, 800, 30);
+    bench.push_block(bench.gen_length);
+    wait_cycles(2);
+    reset_rise(0.5);
+  endtask
+
+  task automatic run_edges();
+    bench.in_gap_percent = 10;
+    bench.in_gap_max = 2;
+    out_stall_percent = 10;
+    out_burst_max = 3;
+
+    // Tiny blocks, an empty block and every short last beat
+    for (int length = 1; length <= 5; length++) begin
+      bench.gen_random(length, 256);
+      bench.push_block(length);
+    end
+    bench.push_beat('0, 16'h0000, 0, 1);
+    bench.gen_random(5, 2);
+    bench.push_block(5, 1);
+    for (int tail = 0; tail <= 16; tail++) begin
+      bench.gen_repeats(32 + tail, 4, 30, 40, 20);
+      bench.push_block(bench.gen_length, tail == 0);
+    end
+    for (int length = 6; length <= 12; length++) begin
+      bench.gen_random(length, 2);
+      bench.push_block(length);
+    end
+    bench.gen_text(300);
+    for (int index = 0; index < 40; index++) bench.gen[index + 260] = bench.gen[index];
+    bench.push_block(300);
+
+    // Exactly 16 KB ending on a full beat, then again with an empty last beat
+    bench.gen_repeats(BLOCK_MAX, 256, 8, 16000, 40);
+    for (int index = 0; index < 40; index++) bench.gen[BLOCK_MAX - 40 + index] = bench.gen[index];
+    bench.push_block(BLOCK_MAX);
+    bench.push_block(BLOCK_MAX, 1);
+  endtask
+
+  // Stream and expected beats written by the reference model
+  logic [147:0] golden_in [GOLDEN_IN_MAX];
+  logic [131:0] golden_out [GOLDEN_OUT_MAX];
+
+  task automatic run_golden_case(string name);
+    string in_file = {"tests/cases/", name, ".in.hex"};
+    string out_file = {"tests/cases/", name, ".out.hex"};
+    int handle;
+    int beats = 0;
+    int expected = 0;
+    int offset = bench.expect_q.size();
+
+    handle = $fopen(in_file, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", in_file});
+      return;
+    end
+    $fclose(handle);
+    handle = $fopen(out_file, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", out_file});
+      return;
+    end
+    $fclose(handle);
+    for (int index = 0; index < GOLDEN_IN_MAX; index++) golden_in[index] = '0;
+    for (int index = 0; index < GOLDEN_OUT_MAX; index++) golden_out[index] = '0;
+    $readmemh(in_file, golden_in);
+    $readmemh(out_file, golden_out);
+
+    while (beats < GOLDEN_IN_MAX && golden_in[beats][147] === 1'b1) begin
+      bench.push_beat(golden_in[beats][127:0], golden_in[beats][143:128], golden_in[beats][145],
+                      golden_in[beats][144]);
+      beats++;
+    end
+    while (expected < GOLDEN_OUT_MAX && golden_out[expected][131] === 1'b1) expected++;
+    if (beats == 0) fail({"no stream beat in ", in_file});
+
+    // The bench model must give exactly the file's beats.
+    if (bench.expect_q.size() - offset != expected)
+      fail($sformatf("%s: the bench model gives %0d beats, the file %0d", name,
+                     bench.expect_q.size() - offset, expected));
+    for (int index = 0; index < expected; index++) begin
+      if (bench.expect_q[offset + index] !== golden_out[index][127:0])
+        fail($sformatf("%s: the bench model and the file differ at beat %0d\n  model %s\n  file  %s",
+                       name, index, beat_text(bench.expect_q[offset + index]),
+                       beat_text(golden_out[index][127:0])));
+    end
+    $display("%s: %0d stream beats, %0d expected beats, the bench model agrees", name, beats, expected);
+  endtask
+
+  task automatic run_golden();
+    string names [6] = '{"text", "repeat", "config", "packets", "edges", "far"};
+
+    bench.in_gap_percent = 10;
+    bench.in_gap_max = 3;
+    out_stall_percent = 15;
+    out_burst_max = 4;
+    foreach (names[index]) begin
+      run_golden_case(names[index]);
+      wait_drained();
+      $display("%s: drained at cycle %0d", names[index], cycle);
+    end
+  endtask
+
+  task automatic run_random();
+    for (int block = 0; block < 24; block++) begin
+      bench.in_gap_percent = bench.rnd_range(0, 40);
+      bench.in_gap_max = bench.chance(15) ? bench.rnd_range(20, 80) : bench.rnd_range(1, 8);
+      out_stall_percent = bench.chance(30) ? 0 : bench.rnd_range(5, 50);
+      out_burst_max = bench.rnd_range(1, 20);
+      if (bench.chance(70)) bench.push_random_config();
+      bench.push_random_block(bench.chance(10) ? 5000 : 1000);
+      if (bench.chance(25)) wait_drained();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Main
+
+  initial begin
+    string period_text;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("period_ns=%s", period_text)) period_ns = period_text.atoreal();
+    if (period_ns <= 0.0) period_ns = 1.0;
+    bench = new();
+    bench.seed_from(seed, test_name);
+    $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      forever begin
+        #(period_ns / 2.0) clk = 1;
+        #(period_ns / 2.0) clk = 0;
+      end
+      forever begin
+        #(period_ns * 5.0) scan_clk = ~scan_clk;
+      end
+      cycle_loop();
+    join_none
+
+    start_reset();
+    case (test_name)
+      "workload": run_workload();
+      "stalls":   run_stalls();
+      "turnover": run_turnover();
+      "config":   run_config();
+      "reset":    run_reset();
+      "edges":    run_edges();
+      "golden":   run_golden();
+      "random":   run_random();
+      default:    fail({"unknown test ", test_name});
+    endcase
+    finish_pass();
+  end
+
+endmodule
