@@ -320,10 +320,12 @@ package fife_mf_tb_pkg;
     int           gen_length = 0;
 
     // Send gen[0 .. length-1] as one block, optionally with a packet inside it.
+    // Only a tlast beat may be short, so an empty tlast beat can only follow a full beat.
     function void push_block(int length, bit empty_tail = 0, int inner_config_at = -1,
                              bit mark_first = 0);
       int offset = 0;
       int beat_index = 0;
+      if (length % 16 != 0) empty_tail = 0;
       while (offset < length) begin
         int take = (length - offset < 16) ? length - offset : 16;
         logic [127:0] data = random_word();
