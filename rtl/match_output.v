@@ -1,0 +1,160 @@
+// Match output: sends the closed lists in position order as match beats.
+// A one-hot pointer steps through the list buffers (walker 0 tag 0, walker 1 tag 0, ...,
+// then the tag 1 buffers) and waits at each until its list is closed. Entries below the
+// minimum match form a prefix of at most two, which is skipped here, and the rest leave
+// in one or two beats. Beats go through a two-entry buffer whose first entry drives m_data
+// and m_valid, so that m_ready only switches load enables.
+module match_output #(
+  parameter LANES = 4
+) (
+  input                       clk,
+  input                       rst,
+  input                       scan_en,
+  input  [2:0]                cfg_min_match,
+  input  [2*LANES-1:0]        list_closed,
+  input  [4*2*LANES-1:0]      list_count,
+  input  [160*2*LANES-1:0]    list_entries,
+  input  [14*2*LANES-1:0]     list_pos,
+  input  [2*LANES-1:0]        list_last,
+  output [2*LANES-1:0]        list_release,
+  output                      buffer_empty,
+  output [127:0]              m_data,
+  output                      m_valid,
+  input                       m_ready
+);
+
+  localparam LISTS = 2 * LANES;
+
+  // Current list
+  reg [LISTS-1:0] current;
+  reg             second_beat;
+  reg             closed;
+  reg [3:0]       count;
+  reg [159:0]     entries;
+  reg [13:0]      pos;
+  reg             last;
+  integer         n;
+
+  always @(*) begin
+    closed = 1'b0;
+    count = 4'd0;
+    entries = 160'd0;
+    pos = 14'd0;
+    last = 1'b0;
+    for (n = 0; n < LISTS; n = n + 1) begin
+      closed = closed | (list_closed[n] & current[n]);
+      count = count | (list_count[4*n +: 4] & {4{current[n]}});
+      entries = entries | (list_entries[160*n +: 160] & {160{current[n]}});
+      pos = pos | (list_pos[14*n +: 14] & {14{current[n]}});
+      last = last | (list_last[n] & current[n]);
+    end
+  end
+
+  // Minimum match: skip the short prefix
+  wire [5:0]  first_length;
+  wire [5:0]  second_length;
+  wire        skip_first;
+  wire        skip_second;
+
+  assign first_length = entries[19:14];
+  assign second_length = entries[39:34];
+  assign skip_first = (count != 4'd0) && (first_length < {3'd0, cfg_min_match});
+  assign skip_second = (count > 4'd1) && (second_length < {3'd0, cfg_min_match});
+
+  // Beat contents
+  wire [3:0] sent;
+  wire [3:0] start;
+  wire [3:0] remaining;
+  wire       list_end;
+  wire [2:0] beat_count;
+
+  assign sent = {1'b0, second_beat, 2'b00};
+  assign start = sent + {2'b00, skip_second, skip_first && !skip_second};
+  assign remaining = count - start;
+  assign list_end = remaining <= 4'd4;
+  assign beat_count = list_end ? remaining[2:0] : 3'd4;
+
+  reg [79:0] slots;
+  integer    i;
+  integer    j;
+
+  always @(*) begin
+    slots = 80'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+      for (j = 0; j < 8; j = j + 1) begin
+        if ((start + i == j) && (i < beat_count))
+          slots[20*i +: 20] = {entries[20*j +: 14], entries[20*j+14 +: 6]};
+      end
+    end
+  end
+
+  wire [127:0] beat;
+
+  assign beat = {29'd0, slots, list_end && last, list_end, beat_count, pos};
+
+  // Beat handshake
+  reg  main_valid;
+  reg  skid_valid;
+  wire push;
+  wire main_load;
+
+  assign push = closed && !skid_valid;
+  assign main_load = !main_valid || m_ready;
+  assign list_release = current & {LISTS{push && list_end}};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      current <= {{(LISTS-1){1'b0}}, 1'b1};
+      second_beat <= 1'b0;
+    end else if (push) begin
+      if (list_end) begin
+        current <= {current[LISTS-2:0], current[LISTS-1]};
+        second_beat <= 1'b0;
+      end else begin
+        second_beat <= 1'b1;
+      end
+    end
+  end
+
+  // Two-entry output buffer
+  always @(posedge clk) begin
+    if (rst) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      main_valid <= !main_load || skid_valid || push;
+      skid_valid <= !main_load && (skid_valid || push);
+    end
+  end
+
+  wire main_clk;
+  wire skid_clk;
+
+  clock_gate u_gate_main (
+    .clk(clk),
+    .enable(main_load && (skid_valid || push)),
+    .scan_en(scan_en),
+    .gated_clk(main_clk)
+  );
+
+  clock_gate u_gate_skid (
+    .clk(clk),
+    .enable(push),
+    .scan_en(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  reg [127:0] main_data;
+  reg [127:0] skid_data;
+
+  always @(posedge main_clk)
+    main_data <= skid_valid ? skid_data : beat;
+
+  always @(posedge skid_clk)
+    skid_data <= beat;
+
+  assign buffer_empty = !main_valid && !skid_valid;
+  assign m_valid = main_valid;
+  assign m_data = main_data;
+
+endmodule
