@@ -52,6 +52,9 @@ module chain_arbiter #(
   genvar i;
   genvar j;
 
+  // Kept as a named net, so that the respin can move the priority to the age matrix in metal
+  (* keep *) wire [PAIRS-1:0] grant_priority = grant_order;
+
   // Walker order, by rows and by columns
   wire [LANES*LANES-1:0] walker_before;
   wire [LANES*LANES-1:0] walker_after;
@@ -60,9 +63,9 @@ module chain_arbiter #(
     for (i = 0; i < LANES; i = i + 1) begin : gen_walker_row
       for (j = 0; j < LANES; j = j + 1) begin : gen_walker_column
         if (i < j) begin : gen_upper
-          assign walker_before[i*LANES+j] = grant_order[pair_index(i, j)];
+          assign walker_before[i*LANES+j] = grant_priority[pair_index(i, j)];
         end else if (i > j) begin : gen_lower
-          assign walker_before[i*LANES+j] = ~grant_order[pair_index(j, i)];
+          assign walker_before[i*LANES+j] = ~grant_priority[pair_index(j, i)];
         end else begin : gen_diagonal
           assign walker_before[i*LANES+j] = 1'b0;
         end

@@ -45,7 +45,8 @@ module fife_mf #(
   );
 
   // Test mode takes rst_n straight, as the scan flow expects
-  wire rst = ~(test_mode ? rst_n : rst_sync_n);
+  // Kept as a named net, like cfg_load below, for the respin's spare configuration flop
+  (* keep *) wire rst = ~(test_mode ? rst_n : rst_sync_n);
 
   // Scan chains are stitched by the layout flow
   assign scan_out = 8'd0;
@@ -56,7 +57,7 @@ module fife_mf #(
   wire [2:0]   cfg_min_match;
   wire [5:0]   cfg_stop_len;
   wire [3:0]   cfg_window_log2;
-  wire         cfg_load;
+  (* keep *) wire cfg_load;
   wire         cfg_reserved;
   wire [1:0]   head_ce;
   wire [1:0]   head_we;
