@@ -1,8 +1,8 @@
 // Byte aligner of one comparator lane.
-// The even and odd row registers together hold the 64-byte block {odd, even}. Rotating
-// it down by c mod 64 bytes puts byte c at byte 0 whichever of the two rows comes first,
-// so the lane needs no swap. Six 2:1 byte stages, narrowed to the bytes still needed,
-// feed one output register.
+// The even and odd row registers form a 64-byte ring {odd, even} in which byte c sits
+// at c mod 64, whichever of the two rows comes first. Rotating the ring down by c mod 64
+// bytes therefore aligns the candidate without a swap. Six 2:1 byte stages, narrowed to
+// the bytes still needed, feed one output register.
 module byte_aligner (
   input              clk,
   input              rst,

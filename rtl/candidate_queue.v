@@ -1,10 +1,13 @@
 // Candidate queue in front of one comparator lane.
-// Tokens from the walker enter behind the last held entry and leave from entry 0,
-// which feeds the window crossbar straight from its register. Each entry also keeps
-// the half-row index of the candidate's even row, so the crossbar needs no adder.
+// The oldest token waits in a head register that feeds the window crossbar, and the
+// tokens behind it wait in a ring of entries that are written once and never moved.
+// A pop reloads the head from the ring, or straight from the walker when the ring is
+// empty. Each entry also keeps the half-row index of the candidate's even row, so the
+// crossbar needs no adder.
 module candidate_queue (
   input             clk,
   input             rst,
+  input             scan_en,
   input             push_valid,
   input             push_tag,
   input             push_hit,
@@ -26,7 +29,7 @@ module candidate_queue (
   // with each other, and the lane of the first walker of a round then runs up to
   // three tokens behind its walker. At four, that backlog throttled the walkers on
   // the conflict-free stream.
-  localparam ENTRIES = 10;
+  localparam RING = 9;
   localparam FULL_LEVEL = 6;
   localparam WIDTH = 25;
 
@@ -37,65 +40,94 @@ module candidate_queue (
   assign push_even_half = push_pos[13:6] + {7'd0, push_pos[5]};
   assign push_entry = {push_even_half, push_pos, push_end, push_hit, push_tag};
 
-  // Occupancy as a thermometer code
-  reg  [ENTRIES-1:0] occupied;
-  reg  [ENTRIES-1:0] occupied_next;
-  wire [ENTRIES-1:0] occupied_up;
-  wire [ENTRIES-1:0] occupied_down;
+  // Moves of this cycle
+  reg  [RING-1:0] read_slot;
+  reg  [RING-1:0] write_slot;
+  reg  [3:0]      ring_count;
+  reg             head_full;
+  wire            ring_empty;
+  wire            from_ring;
+  wire            from_push;
+  wire            ring_write;
+  wire [3:0]      ring_count_next;
 
-  assign occupied_up = {occupied[ENTRIES-2:0], 1'b1};
-  assign occupied_down = {1'b0, occupied[ENTRIES-1:1]};
+  assign ring_empty = ring_count == 4'd0;
+  assign from_ring = pop && !ring_empty;
+  assign from_push = push_valid && (!head_full || (pop && ring_empty));
+  assign ring_write = push_valid && !from_push;
+  assign ring_count_next = ring_count + {3'd0, ring_write} - {3'd0, from_ring};
 
-  always @(*) begin
-    occupied_next = occupied;
-    if (push_valid && !pop)
-      occupied_next = occupied_up;
-    if (pop && !push_valid)
-      occupied_next = occupied_down;
-  end
-
+  // Pointers and occupancy
+  // The ring holds tokens only while the head is full, so the queue holds
+  // ring_count + 1 tokens whenever the ring is not empty.
   always @(posedge clk) begin
     if (rst) begin
-      occupied <= {ENTRIES{1'b0}};
+      read_slot <= {{(RING-1){1'b0}}, 1'b1};
+      write_slot <= {{(RING-1){1'b0}}, 1'b1};
+      ring_count <= 4'd0;
+      head_full <= 1'b0;
       queue_full <= 1'b0;
     end else begin
-      occupied <= occupied_next;
-      queue_full <= occupied_next[FULL_LEVEL-1];
+      if (from_ring)
+        read_slot <= {read_slot[RING-2:0], read_slot[RING-1]};
+      if (ring_write)
+        write_slot <= {write_slot[RING-2:0], write_slot[RING-1]};
+      ring_count <= ring_count_next;
+      head_full <= (head_full && !pop) || from_ring || from_push;
+      queue_full <= ring_count_next >= FULL_LEVEL - 1;
     end
   end
 
-  // Entries shift toward the head on a pop
-  wire [WIDTH*(ENTRIES+1)-1:0] entries;
-
-  assign entries[WIDTH*ENTRIES +: WIDTH] = push_entry;
+  // Ring entries
+  wire [WIDTH*RING-1:0] entries;
+  reg  [WIDTH-1:0]      ring_head;
+  integer               n;
 
   genvar i;
   generate
-    for (i = 0; i < ENTRIES; i = i + 1) begin : gen_entry
-      reg  [WIDTH-1:0] entry;
-      wire             fill_empty;
-      wire             fill_last;
+    for (i = 0; i < RING; i = i + 1) begin : gen_entry
+      wire            entry_clk;
+      reg [WIDTH-1:0] entry;
 
-      assign fill_empty = push_valid && !pop && occupied_up[i] && !occupied[i];
-      assign fill_last = push_valid && pop && occupied[i] && !occupied_down[i];
+      clock_gate u_gate_entry (
+        .clk(clk),
+        .enable(ring_write && write_slot[i]),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
 
-      always @(posedge clk) begin
-        if (fill_empty || fill_last)
-          entry <= push_entry;
-        else if (pop)
-          entry <= entries[WIDTH*(i+1) +: WIDTH];
-      end
+      always @(posedge entry_clk)
+        entry <= push_entry;
 
       assign entries[WIDTH*i +: WIDTH] = entry;
     end
   endgenerate
 
+  always @(*) begin
+    ring_head = {WIDTH{1'b0}};
+    for (n = 0; n < RING; n = n + 1)
+      ring_head = ring_head | (entries[WIDTH*n +: WIDTH] & {WIDTH{read_slot[n]}});
+  end
+
   // Head entry
-  assign head_valid = occupied[0];
-  assign head_tag = entries[0];
-  assign head_hit = entries[1];
-  assign head_end = entries[2];
-  assign head_pos = entries[16:3];
-  assign head_even_half = entries[24:17];
+  wire            head_clk;
+  reg [WIDTH-1:0] head;
+
+  clock_gate u_gate_head (
+    .clk(clk),
+    .enable(from_ring || from_push),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always @(posedge head_clk)
+    head <= from_ring ? ring_head : push_entry;
+
+  assign head_valid = head_full;
+  assign head_tag = head[0];
+  assign head_hit = head[1];
+  assign head_end = head[2];
+  assign head_pos = head[16:3];
+  assign head_even_half = head[24:17];
 
 endmodule

@@ -52,6 +52,7 @@ module match_backend #(
       candidate_queue u_candidate_queue (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .push_valid(cand_valid[w]),
         .push_tag(cand_tag[w]),
         .push_hit(cand_hit[w]),

@@ -1,9 +1,8 @@
 // Match list buffers, two per walker (one for each walk tag).
 // A result enters only when it is at least 4 bytes long and longer than every listed
-// match. Candidates come nearest first, so entries arrive in increasing length: each is
-// written behind the last one, and a ninth shifts the list down by one, which drops the
-// shortest. Entry 0 is thus always the shortest. A list is closed by its walk's end
-// token and freed once the output has taken its last beat.
+// match. Candidates come nearest first, so each entry is written behind the last one and
+// entry 0 holds the shortest, and a ninth entry shifts the list down and drops it. A list
+// is closed by its walk's end token and freed once the output has taken its last beat.
 module match_list #(
   parameter LANES = 4
 ) (

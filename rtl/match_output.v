@@ -1,4 +1,4 @@
-// Match output: sends the closed lists in position order as match beats.
+// The match output sends the closed lists in position order as match beats.
 // A one-hot pointer steps through the list buffers (walker 0 tag 0, walker 1 tag 0, ...,
 // then the tag 1 buffers) and waits at each until its list is closed. Entries below the
 // minimum match form a prefix of at most two, which is skipped here, and the rest leave
@@ -51,15 +51,22 @@ module match_output #(
   end
 
   // Minimum match: skip the short prefix
-  wire [5:0]  first_length;
-  wire [5:0]  second_length;
-  wire        skip_first;
-  wire        skip_second;
+  // Lengths rise from entry 0 and start at 4, so only entries 0 and 1 can be under
+  // the largest minimum match of 6. Entry 0 and the decision to skip it are kept as
+  // named nets, so that the respin's far-match rule can join them in metal.
+  (* keep *) wire [5:0]  first_length;
+  (* keep *) wire [13:0] first_distance;
+  (* keep *) wire        skip_first;
+  wire [5:0]             second_length;
+  wire                   skip_second;
+  wire [159:0]           listed;
 
   assign first_length = entries[19:14];
+  assign first_distance = entries[13:0];
   assign second_length = entries[39:34];
   assign skip_first = (count != 4'd0) && (first_length < {3'd0, cfg_min_match});
   assign skip_second = (count > 4'd1) && (second_length < {3'd0, cfg_min_match});
+  assign listed = {entries[159:20], first_length, first_distance};
 
   // Beat contents
   wire [3:0] sent;
@@ -83,7 +90,7 @@ module match_output #(
     for (i = 0; i < 4; i = i + 1) begin
       for (j = 0; j < 8; j = j + 1) begin
         if ((start + i == j) && (i < beat_count))
-          slots[20*i +: 20] = {entries[20*j +: 14], entries[20*j+14 +: 6]};
+          slots[20*i +: 20] = {listed[20*j +: 14], listed[20*j+14 +: 6]};
       end
     end
   end

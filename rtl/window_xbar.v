@@ -1,10 +1,9 @@
 // Window crossbar between the eight window banks and the comparator lanes.
-// A candidate c needs rows c>>5 and (c>>5)+1, one in an even bank and one in an odd
-// bank, so each lane asks one even and one odd bank per token. Each bank reads one row a
-// cycle: every lane that asks for the row of the bank's winner is served by the same read,
-// an insert row write takes the bank first, and a lane may collect its two rows in different
-// cycles. A row that is still in the lane's row register is not read again, so a chain that
-// steps by up to 32 bytes needs one new row per candidate.
+// A candidate c needs rows c>>5 and (c>>5)+1, one in an even and one in an odd bank, and
+// a lane may collect the two in different cycles. Each bank reads one row a cycle, which
+// serves every lane that asks for the row of the bank's winner, and an insert row write
+// takes the bank first. A row still held in the lane's row register is not read again, so
+// a chain that steps by up to 32 bytes needs one new row per candidate.
 module window_xbar #(
   parameter LANES = 4
 ) (
