@@ -1,0 +1,132 @@
+Stepping B
+==========
+
+Stepping B is a metal-only respin of fife_mf with two changes. Each one is made on
+the routed base database with spare cells only, and each is written here as a patch
+to the RTL and the testbench, so that the patched RTL is what the changed layout is
+proved against.
+
+Oldest-position grant
+---------------------
+
+In the base, each chain arbiter ranks the walkers by its own least-recently-granted
+matrix, which it feeds back into its ``grant_order`` input. ``oldest_grant.patch``
+feeds the age matrix's ``start_order`` to all four arbiters instead, so that on a
+bank conflict the walker whose walk started first, and which therefore holds the
+oldest position, wins. Both matrices use the same pair packing, and in both a set bit
+for pair (i, j) puts walker i first (i started before j, or i goes before j), so no
+inverter is needed. The per-bank order registers stay in place and are left unread.
+
+The change needs each arbiter's priority as a kept net, ``grant_priority``, which
+synthesis then drives by one inverter from the QN pin of the bank's own
+``rotate_order`` register. The change moves the input of each of these 24 inverters
+to the QN pin of the matching age matrix register, which takes each of those from 2
+loads to 6. We budget one BUFx2 for each of the six order bits to carry it to the
+four banks. Without the kept net, every grant gate that reads a ``rotate_order`` pin
+(up to 24 a bit and bank) would have to be moved, with about one buffer a bit and
+bank.
+
+Far rule
+--------
+
+With bit 32 of a configuration packet set, a list's first entry is also skipped when
+its length is 4 and its distance exceeds 4,096 (``d[13] | (d[12] & |d[11:0])``).
+Only the first entry can be 4 bytes long, so the skipped entries stay a prefix.
+``far_candidate.patch`` adds the register ``cfg_far_rule`` to the top, loaded from
+``cfg_reserved`` with ``cfg_load`` and cleared by reset, and an extra term that is
+ORed into ``skip_first`` of the match output. Settings change only while the pipeline is
+empty, so this one register serves every list. In the layout the register is a
+spare scan flop. Its data input is built from the flop's own QN, ``cfg_load``,
+``rst`` and the QN of the insert's ``intake_data[32]``. The new term is ORed into
+``skip_first`` (a non-empty list whose first length is below the minimum match), which
+the base keeps as a net of its own in the match output, as it keeps ``first_length``
+and ``first_distance``. The term itself must also require a non-empty list, because an
+empty list's entry registers hold stale values.
+
+The patch also teaches the testbench the rule. Its model reads the bit from each
+packet, the golden run takes ``NAME.stepping_b.hex`` in place of ``NAME.out.hex``
+where a case has one (``far``), and a new run, ``+test=far``, plants 4-byte matches
+at distances of 4,095 to 16,000 and a list of six far entries, turns the rule on and
+off between blocks, sets it while earlier lists are held back, and checks that reset
+clears it. Every other run sends the bit as 0, as in the base.
+
+Applying the patches
+--------------------
+
+``eco.mk`` copies ``rtl/`` and ``tb/`` to ``build/fife_mf_b/src/`` and applies
+``oldest_grant.patch`` and then ``far_candidate.patch`` without fuzz, so that a change
+of the base RTL under a hunk stops the build. The patches are made against the
+committed base and must be made again when the lines around a hunk change.
+
+=========================  =====================================================
+Target                     Result
+=========================  =====================================================
+``make eco-src``           patched sources in ``build/fife_mf_b/src/``
+``make eco-sim``           the base runs and ``+test=far`` on the patched sources
+``make eco-check-nets``    the check below on the synthesized base netlist
+=========================  =====================================================
+
+Spare cells
+-----------
+
+A spare cluster holds three each of NAND2x1, NAND3x1, NOR2x1, NOR4xp25, AOI22x1,
+AO22x1 and INVx1, BUFx2 buffers, tie cells and one SDFHx1. The far rule was mapped by
+hand onto these types and checked against the patched RTL's function over all 2^25
+input values of its cone, before the term for a non-empty list was added (one more
+NOR4, not yet checked that way). Synthesis of the earlier cone, limited to the
+cluster's cell types, gave 17 gates and the flop.
+
+=========  ================  ==========
+Cell       Oldest grant      Far rule
+=========  ================  ==========
+SDFHx1                       1
+NOR4xp25                     6
+NAND3x1                      2
+NOR2x1                       2
+AOI22x1                      1
+AO22x1                       1
+INVx1                        3
+BUFx2      6 (budget)
+total      6                 16
+=========  ================  ==========
+
+The far rule's cells are:
+
+- the load mux, ``AO22(cfg_load, intake QN, ~cfg_load, flop QN)``, with one inverter
+  for ``~cfg_load``, and ``NOR2(rst, mux)`` into the flop's D pin
+- one inverter on the flop's QN for the rule bit
+- three NOR4 and a NAND3 for ``|d[11:0]``, and ``near = AOI22(d[12], |d[11:0], d[13], d[13])``,
+  which is high for a distance of 4,096 or less
+- ``upper = NOR4(l[5], l[4], l[3], l[1])``, ``miss = NAND3(rule, upper, l[2])``,
+  ``empty = NOR4(count[3:0])`` and ``NOR4(miss, l[0], near, empty)`` for a 4-byte far
+  first entry of a non-empty list
+- ``NOR2`` and an inverter to OR it into ``skip_first``
+
+Six NOR4 are more than one cluster holds, so the change takes cells from two
+clusters beside the match output. Buffers that the layout may want on the wires from
+the insert are not in the count. Each cluster's BUFx2 can serve for them, and the
+change stays under 30 cells with up to 15 of them.
+
+Nets the base must keep
+-----------------------
+
+Registers keep their names through synthesis, but the combinational nets below exist
+in the netlist only under a ``keep`` attribute. ``check_nets.py`` reads a flat
+gate-level netlist and fails unless every one of them is present, has one driver,
+and, for ``skip_first``, has loads. For each priority net it also requires the
+inverter described above.
+
+========================================================  ========  ========
+Name                                                      Kind      Change
+========================================================  ========  ========
+``u_age_matrix.order[0..5]``                              register  grant
+``gen_chain[0..3].u_chain_arbiter.rotate_order[0..5]``    register  grant
+``gen_chain[0..3].u_chain_arbiter.grant_priority[0..5]``  net       grant
+``u_insert.intake_data[32]``                              register  far rule
+``cfg_load``, ``rst``                                     net       far rule
+``u_backend.u_match_output.first_length[0..5]``           net       far rule
+``u_backend.u_match_output.first_distance[0..13]``        net       far rule
+``u_backend.u_match_output.skip_first``                   net, cut  far rule
+========================================================  ========  ========
+
+The separator may be ``.`` or ``/``, and escaped names are read as written.

@@ -1,0 +1,266 @@
+diff --git a/rtl/fife_mf.v b/rtl/fife_mf.v
+index b5b92e4..1d3b874 100644
+--- a/rtl/fife_mf.v
++++ b/rtl/fife_mf.v
+@@ -123,6 +123,18 @@ module fife_mf #(
+     .backend_idle(backend_idle)
+   );
+ 
++  // Far candidate rule
++  // Settings change only while the pipeline is empty, so this one register,
++  // loaded with the others, serves every list.
++  reg cfg_far_rule;
++
++  always @(posedge core_clk) begin
++    if (rst)
++      cfg_far_rule <= 1'b0;
++    else if (cfg_load)
++      cfg_far_rule <= cfg_reserved;
++  end
++
+   // rst_n clears rst_sync_n at once, so no beat is taken in the cycle in which reset falls
+   assign s_axis_tready = insert_tready & rst_sync_n;
+ 
+@@ -323,6 +335,7 @@ module fife_mf #(
+     .scan_en(scan_en),
+     .cfg_stop_len(cfg_stop_len),
+     .cfg_min_match(cfg_min_match),
++    .cfg_far_rule(cfg_far_rule),
+     .win_wr_valid(win_wr_valid),
+     .win_wr_row(win_wr_row),
+     .win_wr_data(win_wr_data),
+diff --git a/rtl/match_backend.v b/rtl/match_backend.v
+index 0699cc2..eca4000 100644
+--- a/rtl/match_backend.v
++++ b/rtl/match_backend.v
+@@ -10,6 +10,7 @@ module match_backend #(
+   input                    scan_en,
+   input  [5:0]             cfg_stop_len,
+   input  [2:0]             cfg_min_match,
++  input                    cfg_far_rule,
+   input                    win_wr_valid,
+   input  [8:0]             win_wr_row,
+   input  [255:0]           win_wr_data,
+@@ -248,6 +249,7 @@ module match_backend #(
+     .rst(rst),
+     .scan_en(scan_en),
+     .cfg_min_match(cfg_min_match),
++    .cfg_far_rule(cfg_far_rule),
+     .list_closed(list_closed),
+     .list_count(list_count),
+     .list_entries(list_entries),
+diff --git a/rtl/match_output.v b/rtl/match_output.v
+index 3555103..5fd92c5 100644
+--- a/rtl/match_output.v
++++ b/rtl/match_output.v
+@@ -11,6 +11,7 @@ module match_output #(
+   input                       rst,
+   input                       scan_en,
+   input  [2:0]                cfg_min_match,
++  input                       cfg_far_rule,
+   input  [2*LANES-1:0]        list_closed,
+   input  [4*2*LANES-1:0]      list_count,
+   input  [160*2*LANES-1:0]    list_entries,
+@@ -68,6 +69,14 @@ module match_output #(
+   assign skip_second = (count > 4'd1) && (second_length < {3'd0, cfg_min_match});
+   assign listed = {entries[159:20], first_length, first_distance};
+ 
++  // Under the far rule a first entry of 4 bytes from more than 4,096 bytes back
++  // is skipped too. No later entry can be 4 bytes long, so the skip stays a prefix.
++  wire first_far;
++  wire skip_first_any;
++
++  assign first_far = cfg_far_rule && (count != 4'd0) && (first_length == 6'd4) && (first_distance > 14'd4096);
++  assign skip_first_any = skip_first || first_far;
++
+   // Beat contents
+   wire [3:0] sent;
+   wire [3:0] start;
+@@ -76,7 +85,7 @@ module match_output #(
+   wire [2:0] beat_count;
+ 
+   assign sent = {1'b0, second_beat, 2'b00};
+-  assign start = sent + {2'b00, skip_second, skip_first && !skip_second};
++  assign start = sent + {2'b00, skip_second, skip_first_any && !skip_second};
+   assign remaining = count - start;
+   assign list_end = remaining <= 4'd4;
+   assign beat_count = list_end ? remaining[2:0] : 3'd4;
+diff --git a/tb/fife_mf_tb.sv b/tb/fife_mf_tb.sv
+index ab78399..007eb4d 100644
+--- a/tb/fife_mf_tb.sv
++++ b/tb/fife_mf_tb.sv
+@@ -96,6 +96,7 @@ package fife_mf_tb_pkg;
+     int unsigned cfg_min_match;
+     int unsigned cfg_stop_len;
+     int unsigned cfg_window_log2;
++    bit          cfg_far_rule;
+ 
+     byte unsigned block_bytes [BLOCK_MAX];
+     int           block_length = 0;
+@@ -121,6 +122,7 @@ package fife_mf_tb_pkg;
+       cfg_min_match = 4;
+       cfg_stop_len = 32;
+       cfg_window_log2 = 14;
++      cfg_far_rule = 0;
+       block_length = 0;
+       block_open = 0;
+       expect_q.delete();
+@@ -136,6 +138,7 @@ package fife_mf_tb_pkg;
+       cfg_min_match = (min_match < 4) ? 4 : (min_match > 6) ? 6 : min_match;
+       cfg_stop_len = (stop_len < 5) ? 5 : (stop_len > 33) ? 33 : stop_len;
+       cfg_window_log2 = (window_log2 < 8) ? 8 : (window_log2 > 14) ? 14 : window_log2;
++      cfg_far_rule = data[32];
+     endfunction
+ 
+     function logic [127:0] pack_beat(int position, int count, bit list_end, bit block_end,
+@@ -194,9 +197,11 @@ package fife_mf_tb_pkg;
+         end
+       end
+ 
+-      // Minimum match and packing
++      // Minimum match, far rule and packing
+       first = 0;
+-      while (first < listed && lengths[first] < cfg_min_match) first++;
++      while (first < listed && (lengths[first] < cfg_min_match ||
++                                (cfg_far_rule && lengths[first] == 4 && distances[first] > 4096)))
++        first++;
+       kept = listed - first;
+       if (kept <= 4) begin
+         expect_q.push_back(pack_beat(position, kept, 1, block_end, lengths, distances, first));
+@@ -280,13 +285,16 @@ package fife_mf_tb_pkg;
+       model_beat(data, keep, user, last);
+     endfunction
+ 
+-    function void push_config(int depth, int min_match, int stop_len, int window_log2);
++    function void push_config(int depth, int min_match, int stop_len, int window_log2,
++                              bit far_rule = 0);
+       logic [127:0] word = config_word(depth, min_match, stop_len, window_log2);
+       logic [15:0] keep;
+       bit last;
+ 
+-      // Ignored fields carry noise. The far rule bit stays 0, so the same runs hold for both steppings.
++      // Ignored fields carry noise. Only the far run sets the far rule bit, so the other runs
++      // are those of the base.
+       word[127:33] = 95'(random_word());
++      word[32] = far_rule;
+       word[7] = rnd() & 1;
+       word[15:11] = 5'(rnd());
+       word[23:22] = 2'(rnd());
+@@ -431,6 +439,34 @@ package fife_mf_tb_pkg;
+       return found;
+     endfunction
+ 
++    // Random bytes with copies of exactly 4 bytes from just inside and beyond 4,096 bytes back
++    function void gen_far_singles(int length);
++      int positions [8] = '{5000, 6000, 7000, 8000, 9000, 10000, 13000, 16100};
++      int distances [8] = '{4095, 4096, 4097, 6144, 8191, 8192, 12288, 16000};
++      gen_random(length, 256);
++      foreach (positions[index]) begin
++        int position = positions[index];
++        int source = position - distances[index];
++        if (position + 5 > length) continue;
++        for (int offset = 0; offset < 4; offset++) gen[position + offset] = gen[source + offset];
++        gen[position - 1] = ~gen[source - 1];
++        gen[position + 4] = ~gen[source + 4];
++      end
++    endfunction
++
++    // Random bytes with one position whose list holds six far entries of 4 to 9 bytes,
++    // the shortest nearest, so that it fills two beats. The block must be at least 10 KB.
++    function void gen_far_ladder(int length);
++      int position = length - 200;
++      gen_random(length, 256);
++      for (int step = 0; step < 6; step++) begin
++        int source = position - 4500 - 1000 * step;
++        for (int offset = 0; offset < 4 + step; offset++) gen[source + offset] = gen[position + offset];
++        gen[source - 1] = ~gen[position - 1];
++        gen[source + 4 + step] = ~gen[position + 4 + step];
++      end
++    endfunction
++
+     function void push_random_block(int max_length);
+       int length = chance(20) ? rnd_range(1, 40) : rnd_range(41, max_length);
+       int kind = rnd_range(0, 3);
+@@ -1027,11 +1063,19 @@ module fife_mf_tb;
+   task automatic run_golden_case(string name);
+     string in_file = {"tests/cases/", name, ".in.hex"};
+     string out_file = {"tests/cases/", name, ".out.hex"};
++    string stepping_file = {"tests/cases/", name, ".stepping_b.hex"};
+     int handle;
+     int beats = 0;
+     int expected = 0;
+     int offset = bench.expect_q.size();
+ 
++    // A case that sets the far rule has its own expectation for stepping B
++    handle = $fopen(stepping_file, "r");
++    if (handle != 0) begin
++      $fclose(handle);
++      out_file = stepping_file;
++    end
++
+     handle = $fopen(in_file, "r");
+     if (handle == 0) begin
+       fail({"cannot open ", in_file});
+@@ -1084,6 +1128,54 @@ module fife_mf_tb;
+     end
+   endtask
+ 
++  task automatic run_far();
++    longint base;
++    cycle_limit = 1500000;
++    bench.in_gap_percent = 10;
++    bench.in_gap_max = 3;
++    out_stall_percent = 20;
++    out_burst_max = 6;
++
++    // Rule on, with a packet inside the block that would clear it
++    bench.push_config(32, 4, 32, 14, 1);
++    bench.gen_far_singles(BLOCK_MAX);
++    bench.push_block(bench.gen_length, 0, 5);
++    bench.gen_far_ladder(BLOCK_MAX);
++    bench.push_block(bench.gen_length);
++
++    // Rule off, then on at a minimum match of 5
++    bench.push_config(32, 4, 32, 14, 0);
++    bench.push_block(bench.gen_length);
++    bench.push_config(16, 5, 20, 14, 1);
++    bench.gen_far_singles(12000);
++    bench.push_block(bench.gen_length);
++    wait_drained();
++
++    // The rule turns on while the earlier lists are held back
++    out_stall_percent = 0;
++    base = out_beats;
++    bench.push_config(32, 4, 32, 14, 0);
++    bench.gen_far_ladder(12000);
++    bench.push_block(bench.gen_length);
++    bench.push_config(32, 4, 32, 14, 1);
++    bench.push_block(bench.gen_length);
++    while (out_beats < base + 6000) @(posedge clk);
++    out_hold_low = 1;
++    wait_cycles(3000);
++    out_hold_low = 0;
++    wait_drained();
++
++    // Reset clears the rule
++    bench.push_config(32, 4, 32, 14, 1);
++    bench.gen_far_singles(BLOCK_MAX);
++    bench.push_block(bench.gen_length);
++    wait_drained();
++    reset_fall(0.4);
++    wait_cycles(8);
++    reset_rise(0.6);
++    bench.push_block(bench.gen_length);
++  endtask
++
+   task automatic run_random();
+     for (int block = 0; block < 24; block++) begin
+       bench.in_gap_percent = bench.rnd_range(0, 40);
+@@ -1130,6 +1222,7 @@ module fife_mf_tb;
+       "edges":    run_edges();
+       "golden":   run_golden();
+       "random":   run_random();
++      "far":      run_far();
+       default:    fail({"unknown test ", test_name});
+     endcase
+     finish_pass();
