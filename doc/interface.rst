@@ -294,7 +294,7 @@ either order, and the lists at the ports are the same either way.
      - Merged into one read that serves every lane asking for the row.
    * - lanes on one window bank, different rows
      - The order is free. A lane still draining its walker's previous walk goes
-       first, otherwise the lane of the older walk.
+       first, otherwise the lane of the newer walk.
    * - an insert row write against a lane read on one window bank
      - The write wins and the lane reads a cycle later. They never meet on one row,
        because a walk reads only rows that were complete before it started.

@@ -131,7 +131,7 @@ Units and pipeline
      - shifts the two rows down by c mod 32 bytes
    * - candidate queue (``candidate_queue``)
      - 4
-     - four entries in front of each lane, plus room for the tokens still in flight
+     - six entries in front of each lane, plus four for the tokens still in flight
        when it flags full
    * - comparator lane (``compare_lane``)
      - 4
@@ -191,8 +191,18 @@ the rate at depth 32 to 103 MB/s.
 
 Window stalls reach the chain loop only as a registered queue-full flag. Up to four
 tokens are already on their way when a walker sees it, and the queue must raise the
-flag while it can still take four more. Results that arrive after their walk's
-stopping result are dropped, and the list closes on the walk's end token.
+flag while it can still take four more. We give each queue six entries in front of
+the lane and four for those tokens. With only four in front, lanes that fall into step
+and share rows built a backlog that throttled the walkers.
+
+Lanes that collide on a window bank with different rows are ranked by the age matrix.
+A lane still draining its previous walk goes first, and otherwise the newer walk wins.
+The newer walk's lane is the one behind, so the two fall into step and share rows from
+then on. With the older walk first, the lanes stayed apart and met again at every walk
+boundary, which cost 3 to 8% of the rate in trial runs of the back end.
+
+Results that arrive after their walk's stopping result are dropped, and the list
+closes on the walk's end token.
 
 Block turnover
 --------------
