@@ -199,7 +199,7 @@ Lanes that collide on a window bank with different rows are ranked by the age ma
 A lane still draining its previous walk goes first, and otherwise the newer walk wins.
 The newer walk's lane is the one behind, so the two fall into step and share rows from
 then on. With the older walk first, the lanes stayed apart and met again at every walk
-boundary, which cost 3 to 8% of the rate in trial runs of the back end.
+boundary, which lost rate in unit tests of the back end (not kept as a record).
 
 Results that arrive after their walk's stopping result are dropped, and the list
 closes on the walk's end token.
