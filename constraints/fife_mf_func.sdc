@@ -1,0 +1,63 @@
+# fife_mf functional mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Test controls
+# Functional mode: the clock mux passes clk, and no clock gate or scan flop is
+# in test. Shift mode has its own constraints with both held at 1.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tuser s_axis_tlast s_axis_tvalid}]
+set_load 20 [get_ports s_axis_tready]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports m_ready]
+set_load 8 [get_ports {m_data* m_valid}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk scan_clk rst_n test_mode scan_en scan_in*}]
+set_load 10 [get_ports scan_out*]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Input stream, its source buffer across the engine
+set_input_delay {*}$outside -max 450 [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tuser s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$outside -min 0 [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tuser s_axis_tlast s_axis_tvalid}]
+set_output_delay {*}$outside -max 450 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# Match output to the adjacent parser
+set_input_delay {*}$outside -max 350 [get_ports m_ready]
+set_input_delay {*}$outside -min 0 [get_ports m_ready]
+set_output_delay {*}$outside -max 350 [get_ports {m_data* m_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {m_data* m_valid}]
+
+# Scan ports
+# Shift mode gives them 2.0 ns of its 10 ns period. Against clk they get the
+# same share (200 ps), as in the layout flow.
+set_input_delay {*}$outside -max 200 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Reset
+# rst_n is asynchronous. It is asserted at once at the synchroniser and,
+# through the synchroniser's output, at the AND gates on s_axis_tready and
+# m_valid, and its release is retimed by the synchroniser. So it gets a bound
+# of one period to those pins and the first reset registers in place of a
+# clocked budget, and no hold check.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take a wider derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
