@@ -1,0 +1,89 @@
+# fife_mf layout settings, by stage
+
+set design fife_mf
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $threads
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set site asap7sc7p5t
+set vt_flavours {R L SL}
+set macro_masters {fakeram7_2048x39 fakeram_256x128 fakeram7_64x256}
+
+proc read_kit_lefs {} {
+    global lef_dir vt_flavours macro_masters
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt $vt_flavours {
+        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $lef_dir/$macro.lef
+    }
+}
+
+# Slow corner libraries, cells first because the first sets the units
+proc read_slow_libraries {} {
+    global lib_dir macro_masters
+    foreach vt {RVT LVT SLVT} {
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    }
+    foreach macro $macro_masters {
+        read_liberty $lib_dir/$macro.lib
+    }
+}
+
+# Floorplan
+# The L is a box with its north-east corner cut away for the parser. Sizes
+# are snapped to the site and row grid in floorplan.tcl.
+# The region below the chain strips places at about 34%, under the 46% it
+# was sized for, yet the crossbar already sets the limit. With the south leg
+# 30 um shorter the region stayed at 34%, because logic moved up into the
+# west leg, while global routing went from 0.1% to 1.1% of the die over
+# capacity and the worst slack after it from +70 to -28 ps.
+set die_width 330
+set die_height 300
+set notch_width 165
+set notch_height 200
+# The core margin is a whole number of sites and rows (40 x 0.054, 8 x 0.27).
+set core_margin 2.16
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Macros
+set macro_halo 2.0
+set chain_channel 25.0
+set head_channel 20.0
+set window_pin_channel 12.0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_grid_halo 0.5
+set rail_pitch 0.54
+set strap_pitch 5.4
+set mesh_pitch 21.6
+set mesh_width 1.6
+
+# Placement
+set place_density 0.55
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* ICG* DFFASRHQN*}
+set setup_margin 0.0
+
+# Scan
+set scan_chains 8
+set scan_master SDFHx1_ASAP7_75t_R
+set synchroniser_master DFFASRHQNx1_ASAP7_75t_R
+
+# Spares
+set spare_reach 20.0
+set spare_share_min 0.02
