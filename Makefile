@@ -64,7 +64,7 @@ SIGNOFF_OUT    := build/signoff
 include tools/tools.mk
 include flow/layout.mk
 include eco/eco.mk
--include tools/checks.mk
+include tools/checks.mk
 
 # Equivalence proves the last netlist of the flow
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -85,7 +85,7 @@ signoff-validate:
 # Continuous integration
 # Each step runs in its own make, so that one failure still lets the rest
 # report. CI_STEPS may be narrowed on the command line.
-CI_STEPS ?= tool-check signoff-validate signoff-bench place layout-check equiv signoff-early
+CI_STEPS ?= tool-check signoff-validate signoff-bench place layout-check reset-check scan-check equiv signoff-early
 
 ci:
 	@passed=0; failed=0; \
