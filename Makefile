@@ -100,9 +100,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The README's picture, reduced from the latest layout picture
+DOC_PICTURE_SOURCE ?= $(PLACED_PICTURE)
+
+doc-picture: $(DOC_PICTURE_SOURCE)
+	convert $< -resize 560x -colors 32 doc/layout.png
+
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 
 FORCE:
 
-.PHONY: tool-check synth sim equiv signoff-bench signoff-early-synth signoff-lock signoff-validate ci clean FORCE
+.PHONY: doc-picture tool-check synth sim equiv signoff-bench signoff-early-synth signoff-lock signoff-validate ci clean FORCE
