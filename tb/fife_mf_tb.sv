@@ -560,6 +560,10 @@ module fife_mf_tb;
   // ---------------------------------------------------------------------
   // Clocks and reset
 
+  // The bench steps on the clock that the core runs on, scan_clk in test mode
+  wire core_clock = test_mode ? scan_clk : clk;
+  real cycle_ns = 1.0;
+
   bit     reset_acted = 0;
   bit     in_take = 0;
   longint accepted_beats = 0;
@@ -588,8 +592,8 @@ module fife_mf_tb;
 
   // Reset edges fall at a fraction of the cycle after a rising clock edge, never on one.
   task automatic reset_fall(real fraction);
-    @(posedge clk);
-    #(period_ns * fraction);
+    @(posedge core_clock);
+    #(cycle_ns * fraction);
     valid_at_fall = s_axis_tvalid;
     out_beats_at_fall = out_beats;
     rst_n = 0;
@@ -600,8 +604,8 @@ module fife_mf_tb;
   endtask
 
   task automatic reset_rise(real fraction);
-    @(posedge clk);
-    #(period_ns * fraction);
+    @(posedge core_clock);
+    #(cycle_ns * fraction);
     rst_n = 1;
     release_cycle = cycle;
     first_ready_cycle = -1;
@@ -610,7 +614,7 @@ module fife_mf_tb;
 
   // Both handshakes must drop as soon as reset is asserted, without waiting for an edge.
   always @(negedge rst_n) begin
-    #(period_ns * 0.01);
+    #(cycle_ns * 0.01);
     if (s_axis_tready !== 1'b0) fail("s_axis_tready is not 0 right after rst_n fell");
     if (m_valid !== 1'b0) fail("m_valid is not 0 right after rst_n fell");
   end
@@ -721,11 +725,11 @@ module fife_mf_tb;
 
   task automatic cycle_loop();
     forever begin
-      @(posedge clk);
+      @(posedge core_clock);
       cycle++;
-      #(period_ns * 0.25);
+      #(cycle_ns * 0.25);
       drive();
-      #(period_ns * 0.65);
+      #(cycle_ns * 0.65);
       sample();
     end
   endtask
@@ -734,21 +738,22 @@ module fife_mf_tb;
   // Shared steps
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(posedge core_clock);
   endtask
 
   // Wait until every queued beat is taken and every expected beat has left.
   task automatic wait_drained();
-    while (bench.drive_q.size() > 0 || bench.expect_q.size() > 0 || s_axis_tvalid) @(posedge clk);
+    while (bench.drive_q.size() > 0 || bench.expect_q.size() > 0 || s_axis_tvalid)
+      @(posedge core_clock);
   endtask
 
   task automatic wait_accepted(longint count);
     longint target = accepted_beats + count;
-    while (accepted_beats < target) @(posedge clk);
+    while (accepted_beats < target) @(posedge core_clock);
   endtask
 
   task automatic wait_block_ends(longint count);
-    while (out_block_ends < count) @(posedge clk);
+    while (out_block_ends < count) @(posedge core_clock);
   endtask
 
   task automatic finish_pass();
@@ -779,6 +784,8 @@ module fife_mf_tb;
     int blocks = 3;
     longint bytes = 0;
     longint cycles;
+    longint period_rate;
+    longint stop_rate;
     cycle_limit = 1500000;
 
     // Conflict-free stream at depth 32 without an early stop
@@ -790,10 +797,27 @@ module fife_mf_tb;
     end
     wait_block_ends(blocks);
     cycles = last_block_end_cycle - mark_cycle + 1;
+    period_rate = bytes * 1000 / cycles;
     $display("period stream: %0d bytes in %0d cycles from cycle %0d", bytes, cycles, mark_cycle);
-    $display("FIGURE throughput_mbps %0d", bytes * 1000 / cycles);
+    $display("FIGURE throughput_mbps %0d", period_rate);
     $display("FIGURE steady_start_ns %0d", longint'(mark_cycle * period_ns));
     $display("FIGURE steady_end_ns %0d", longint'(last_block_end_cycle * period_ns));
+    if (period_rate < 120)
+      fail($sformatf("period stream at %0d MB/s, below the goal of 120", period_rate));
+    wait_drained();
+
+    // The same stream with an early stop at 5. Every walk meets a 32-byte match at its first
+    // candidate, so its walks end early and the block must go faster than without the stop.
+    bench.push_config(32, 4, 5, 14);
+    bench.push_block(BLOCK_MAX, 0, -1, 1);
+    wait_block_ends(blocks + 1);
+    cycles = last_block_end_cycle - mark_cycle + 1;
+    stop_rate = longint'(BLOCK_MAX) * 1000 / cycles;
+    $display("period stream with stop 5: %0d bytes in %0d cycles, %0d MB/s", BLOCK_MAX, cycles,
+             stop_rate);
+    if (stop_rate <= period_rate)
+      fail($sformatf("the early stop gave %0d MB/s, no faster than %0d MB/s without it", stop_rate,
+                     period_rate));
     wait_drained();
 
     // Mixed data at the default settings
@@ -802,7 +826,7 @@ module fife_mf_tb;
     bench.push_block(bench.gen_length, 0, -1, 1);
     bench.gen_repeats(4096, 256, 40, 2000, 40);
     bench.push_block(bench.gen_length);
-    wait_block_ends(blocks + 2);
+    wait_block_ends(blocks + 3);
     cycles = last_block_end_cycle - mark_cycle + 1;
     $display("mixed stream: %0d bytes in %0d cycles", 8192 + 4096, cycles);
     $display("FIGURE mixed_mbps %0d", longint'(8192 + 4096) * 1000 / cycles);
@@ -858,12 +882,13 @@ module fife_mf_tb;
     out_stall_percent = 10;
     out_burst_max = 4;
 
-    // Settings across their ranges and past them, each with an ignored packet inside the block
+    // Settings across their ranges and past them, each with an ignored packet inside the block.
+    // The first block opens after a drain and carries its packet right behind its first beat.
     for (int index = 0; index < 6; index++) begin
       bench.push_config(depths[index], mins[index], stops[index], windows[index]);
       if (windows[index] == 12) bench.gen_repeats(5000, 64, 25, 5000, 40);
       else bench.gen_repeats(1200, (index % 2) ? 4 : 64, 35, 3000, 40);
-      bench.push_block(bench.gen_length, 0, index + 2);
+      bench.push_block(bench.gen_length, 0, index + 1);
     end
     wait_drained();
 
@@ -875,7 +900,7 @@ module fife_mf_tb;
     bench.push_block(bench.gen_length);
     bench.push_config(32, 6, 32, 14);
     bench.push_block(bench.gen_length, 0, 3);
-    while (out_beats < base + 400) @(posedge clk);
+    while (out_beats < base + 400) @(posedge core_clock);
     out_hold_low = 1;
     wait_cycles(3000);
     out_hold_low = 0;
@@ -888,6 +913,16 @@ module fife_mf_tb;
     for (int index = 0; index < 4; index++) begin
       bench.push_config(index < 2 ? 1 : 2, 4, 5, 14);
       bench.gen_repeats(1500, 3 + index, 70, 1 + index, 40);
+      bench.push_block(bench.gen_length);
+    end
+
+    // Short blocks of every length modulo 8 that end in a run of one byte, so the last walks
+    // need the chain entries that only the block's final flush writes
+    for (int index = 0; index < 8; index++) begin
+      bench.push_config(index % 2 + 1, 4, 5, 14);
+      bench.gen_repeats(300 + 9 * index, 3 + index % 4, 70, 1 + index % 4, 40);
+      for (int offset = 1; offset <= 12; offset++)
+        bench.gen[bench.gen_length - offset] = 8'(8'h41 + index);
       bench.push_block(bench.gen_length);
     end
     wait_drained();
@@ -932,7 +967,7 @@ module fife_mf_tb;
     bench.in_gap_percent = 15;
     wait_cycles(5);
     reset_rise(0.55);
-    while (first_ready_cycle < 0) @(posedge clk);
+    while (first_ready_cycle < 0) @(posedge core_clock);
     if (first_take_cycle != first_ready_cycle)
       fail("the first beat after reset was not taken when s_axis_tready first rose");
     $display("s_axis_tready rose %0d cycles after reset", first_ready_cycle - release_cycle);
@@ -944,7 +979,7 @@ module fife_mf_tb;
     saved_length = bench.gen_length;
     base = out_beats;
     bench.push_block(saved_length);
-    while (out_beats < base + 300) @(posedge clk);
+    while (out_beats < base + 300) @(posedge core_clock);
     out_hold_low = 1;
     wait_cycles(1500);
     reset_fall(0.3);
@@ -962,7 +997,7 @@ module fife_mf_tb;
     bench.push_block(bench.gen_length);
     bench.push_config(4, 6, 5, 8);
     bench.push_block(bench.gen_length);
-    while (out_beats < base + 200) @(posedge clk);
+    while (out_beats < base + 200) @(posedge core_clock);
     out_hold_low = 1;
     wait_cycles(800);
     reset_fall(0.35);
@@ -985,6 +1020,22 @@ module fife_mf_tb;
     bench.push_block(bench.gen_length);
     wait_cycles(2);
     reset_rise(0.5);
+    wait_drained();
+
+    // Test mode with scan_en low. The core runs on scan_clk alone while clk keeps running,
+    // so an edge of clk that reached the core would take a beat twice or lose an output.
+    reset_fall(0.4);
+    test_mode = 1;
+    cycle_ns = period_ns * 10.0;
+    wait_cycles(4);
+    bench.gen_repeats(800, 16, 30, 600, 30);
+    bench.push_block(bench.gen_length);
+    bench.push_config(6, 5, 10, 9);
+    bench.push_block(bench.gen_length);
+    reset_rise(0.6);
+    while (first_ready_cycle < 0) @(posedge core_clock);
+    if (first_take_cycle != first_ready_cycle)
+      fail("the first beat after reset in test mode was not taken when s_axis_tready first rose");
   endtask
 
   task automatic run_edges();
@@ -1105,6 +1156,7 @@ module fife_mf_tb;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("period_ns=%s", period_text)) period_ns = period_text.atoreal();
     if (period_ns <= 0.0) period_ns = 1.0;
+    cycle_ns = period_ns;
     bench = new();
     bench.seed_from(seed, test_name);
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
