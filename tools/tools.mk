@@ -6,7 +6,7 @@ POPPY   ?= poppy
 EQCHECK ?= eqcheck
 
 # Each tool is held to this many threads
-THREADS ?= 4
+THREADS ?= 8
 
 # Synthesis
 SYNTH = $(GATESYN) tools/synth.tcl
