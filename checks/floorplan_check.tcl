@@ -162,6 +162,11 @@ if {[catch {
         set core_y [expr {min($core_y, [[$row getBBox] yMin])}]
     }
     set site [[lindex [$block getRows] 0] getSite]
+
+    # A macro may stand above its row by less than one M4 pitch. The macro
+    # stage lifts it there so that its pins lie on the M4 tracks, which the
+    # router needs to reach them.
+    set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
     set bad_orient {}
     set off_grid {}
     set outside {}
@@ -170,7 +175,7 @@ if {[catch {
         if {[$inst getOrient] ni $legal_orients} {
             lappend bad_orient "[$inst getName] [$inst getOrient]"
         }
-        if {([$box xMin] - $core_x) % [$site getWidth] != 0 || ([$box yMin] - $core_y) % [$site getHeight] != 0} {
+        if {([$box xMin] - $core_x) % [$site getWidth] != 0 || ([$box yMin] - $core_y) % [$site getHeight] >= $m4_pitch} {
             lappend off_grid "[$inst getName] at [um [$box xMin]] [um [$box yMin]]"
         }
         if {[$box xMin] < $die_left || [$box yMin] < $die_bottom || [$box xMax] > $die_right || [$box yMax] > $die_top
@@ -180,7 +185,7 @@ if {[catch {
     }
     verdict "macro orientations R0, MX, MY or R180" [expr {[llength $bad_orient] == 0}] \
         [expr {[llength $bad_orient] == 0 ? "14 legal" : [join $bad_orient ", "]}]
-    verdict "macros on the site and row grid" [expr {[llength $off_grid] == 0}] \
+    verdict "macros on the site grid, rows up to one M4 pitch" [expr {[llength $off_grid] == 0}] \
         [expr {[llength $off_grid] == 0 ? "14 on the grid" : [join $off_grid ", "]}]
     verdict "macros inside the L" [expr {[llength $outside] == 0}] "[llength $outside] outside"
 

@@ -504,8 +504,11 @@ Placement follows the data flow:
   legs.
 - The match lists and output sit at the notch's inner corner, with the output pins
   on the notch's south edge.
-- Macros are placed unrotated (R0, MX, MY or R180) on the placement grid and flush
-  with the core's edge where they meet it.
+- Macros are placed unrotated (R0, MX, MY or R180) on the site grid and flush
+  with the core's edge where they meet it. A macro may stand above its row by less
+  than one M4 pitch, so that its left-edge pins lie on the M4 tracks. Exactly on the
+  row grid, the router found no access to about 3,000 macro pins, and the flipped
+  chain strips cannot lie on both grids at once.
 
 The west edge carries the 148 stream pins, the notch's south edge (165 um) the 130
 match pins, and the south edge the 21 clock, reset and scan pins. The notch carries

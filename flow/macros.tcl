@@ -88,9 +88,15 @@ proc macro_height {inst} {
     global dbu
     return [expr {[[$inst getMaster] getHeight] / double($dbu)}]
 }
+
+# place_macro lifts each macro by less than one M4 pitch (up to 30 nm) so
+# that its pins lie on the M4 tracks. Left exactly on the row grid, 2982
+# macro pins had no access point in detailed routing. The flipped chain
+# strips cannot lie on both grids, because a move by whole rows shifts their
+# pins against the tracks only in steps of 6 nm, and they start 4 nm off.
 proc put_macro {inst x y orient} {
     global dbu
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "%-50s %-5s %8.3f %8.3f %8.3f %8.3f" [$inst getName] $orient \
