@@ -70,8 +70,9 @@ include tools/checks.mk
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 equiv: $(EQUIV_NETLIST)
 
+# The bench with its mutants and coverage
 signoff-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
 
 signoff-early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) -j $(THREADS) --out $(SIGNOFF_OUT)/early_synth
@@ -81,6 +82,21 @@ signoff-lock:
 
 signoff-validate:
 	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
+
+# Whole sign-off
+# The command judges the final layout, and the project's own checks cover
+# what it doesn't measure. Each runs even when one before it fails.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS   := layout-check clock-check $(if $(wildcard tools/checks.mk),reset-check scan-check)
+
+signoff: $(FINAL_GDS)
+	@failed=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
+	        || { echo "$$check FAILED"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # Continuous integration
 # Each step runs in its own make, so that one failure still lets the rest

@@ -1,4 +1,4 @@
-# Layout stages from floorplan to placement, included by the Makefile
+# Layout stages from floorplan to the final database, included by the Makefile
 #
 # Each stage reads the database of the stage before it and writes its own
 # database, a DEF and a log under build/fife_mf/STAGE. A stage is redone only
@@ -9,13 +9,17 @@ LAYOUT_SDC    := constraints/fife_mf_flow.sdc
 LAYOUT_COMMON := flow/settings.tcl
 OPENROAD      ?= openroad
 
-LAYOUT_STAGES := floorplan macros pins power scan_swap global_place spares scan_stitch place
+LAYOUT_STAGES := floorplan macros pins power scan_swap global_place spares scan_stitch place \
+    cts route final
 stage_db       = $(LAYOUT_DIR)/$(1)/$(TOP).odb
 
 # Stage inputs besides the script, the settings and the previous database
 stage_extra_floorplan    := $(SYNTH_NETLIST)
 stage_extra_global_place := $(LAYOUT_SDC)
 stage_extra_place        := $(LAYOUT_SDC)
+stage_extra_cts          := $(LAYOUT_SDC)
+stage_extra_route        := $(LAYOUT_SDC)
+stage_extra_final        := $(LAYOUT_SDC)
 
 # One stage
 # $(1) stage, $(2) database it reads (empty for the floorplan)
@@ -42,6 +46,9 @@ $(eval $(call layout_stage,global_place,$(call stage_db,scan_swap)))
 $(eval $(call layout_stage,spares,$(call stage_db,global_place)))
 $(eval $(call layout_stage,scan_stitch,$(call stage_db,spares)))
 $(eval $(call layout_stage,place,$(call stage_db,scan_stitch)))
+$(eval $(call layout_stage,cts,$(call stage_db,place)))
+$(eval $(call layout_stage,route,$(call stage_db,cts)))
+$(eval $(call layout_stage,final,$(call stage_db,route)))
 
 # Placed views
 PLACED_DEF     := $(LAYOUT_DIR)/place/$(TOP).def
@@ -68,3 +75,37 @@ signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 .PHONY: $(LAYOUT_STAGES) picture layout-check signoff-early
+
+# Final views
+FINAL_DIR     := $(LAYOUT_DIR)/final
+FINAL_DEF     := $(FINAL_DIR)/$(TOP).def
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
+PYTHON_EXE    ?= python3
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(call stage_db,final)
+
+# The merge reads the DEF with the kit's layer map and takes every cell's
+# layout from the kit. The SRAMs have no layout in the kit and stay empty
+# cells, which sign-off treats as black boxes.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_GDS): $(call stage_db,final) $(FINAL_DEF) flow/merge_gds.py
+	@echo "layout: gds"
+	$(PYTHON_EXE) flow/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram*' --out $@ \
+	    > $(FINAL_DIR)/merge_gds.log 2>&1 || { tail -20 $(FINAL_DIR)/merge_gds.log; exit 1; }
+
+gds: $(FINAL_GDS)
+
+# Skew and insertion delay of the routed tree at both corners
+clock-check: $(FINAL_DEF)
+	@CLOCK_CHECK_DEF=$(FINAL_DEF) CLOCK_CHECK_SDC=constraints/fife_mf_func.sdc \
+	    $(PNR) checks/clock_check.tcl > $(FINAL_DIR)/clock_check.log 2>&1 \
+	    || { grep -E 'PASS|FAIL|insertion|Error' $(FINAL_DIR)/clock_check.log; exit 1; }
+	@grep -E 'PASS|FAIL|insertion' $(FINAL_DIR)/clock_check.log
+
+.PHONY: gds clock-check

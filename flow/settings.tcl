@@ -38,6 +38,28 @@ proc read_slow_libraries {} {
     }
 }
 
+# Both corners, from the clock tree on
+# The SRAMs have a typical view only, which serves both corners and takes
+# the wider derate of the SDC.
+set corner_tags {slow SS fast FF}
+
+proc read_corner_libraries {} {
+    global lib_dir macro_masters corner_tags
+    define_corners {*}[dict keys $corner_tags]
+    dict for {corner tag} $corner_tags {
+        foreach vt {RVT LVT SLVT} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        foreach macro $macro_masters {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+    }
+}
+
 # Floorplan
 # The L is a box with its north-east corner cut away for the parser. Sizes
 # are snapped to the site and row grid in floorplan.tcl.
@@ -87,3 +109,38 @@ set synchroniser_master DFFASRHQNx1_ASAP7_75t_R
 # Spares
 set spare_reach 20.0
 set spare_share_min 0.02
+
+# Clock tree
+set port_buffer BUFx4_ASAP7_75t_R
+
+# The tree is estimated on M5, where most of its length will run, rather
+# than on the platform's average clock wire, which is nearly three times as
+# resistive. Its cells are LVT: SLVT would save about 40 ps of insertion but
+# leak several times more on the busiest nets and eat into the SLVT share.
+set clock_estimate_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The skew limit holds the builder's own reserve for routing, about 47 ps
+# here, so a tighter figure is not a target it can meet.
+set clock_max_skew 60
+set clock_macro_buffer BUFx8_ASAP7_75t_L
+set cts_hold_margin 0
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# Routing
+# Most of the overflow of a stock route lay on M6 over the inner window
+# banks, where the outer banks' buses must cross. Over a macro there are no
+# pins to reach, so the capacity that the stock adjustment keeps back for pin
+# access is given back on M6 and M7. M2 to M5 keep the stock share.
+set lower_layer_adjustment 0.25
+set upper_layer_adjustment 0.05
+set route_hold_margin 5
+
+# Final
+# Plain fillers only, in every threshold flavour, since a gap takes the
+# implant of its neighbours. Decap cells placed after routing can break
+# spacing to the wires already there.
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

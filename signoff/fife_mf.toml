@@ -6,6 +6,34 @@ synth = "build/fife_mf/synth/fife_mf.v"
 def = "build/fife_mf/final/fife_mf.def"
 gds = "build/fife_mf/final/fife_mf.gds"
 
+# Supply feed points
+# The engine's grid lands on every second M9 strap of each net, where it
+# crosses the M8 strap of the same net, at a 43.2 um pitch inside the L.
+[power]
+sources.VDD = [
+    ["M9", 17.56, 17.56], ["M9", 17.56, 60.76], ["M9", 17.56, 103.96], ["M9", 17.56, 147.16],
+    ["M9", 17.56, 190.36], ["M9", 17.56, 233.56], ["M9", 17.56, 276.76], ["M9", 60.76, 17.56],
+    ["M9", 60.76, 60.76], ["M9", 60.76, 103.96], ["M9", 60.76, 147.16], ["M9", 60.76, 190.36],
+    ["M9", 60.76, 233.56], ["M9", 60.76, 276.76], ["M9", 103.96, 17.56], ["M9", 103.96, 60.76],
+    ["M9", 103.96, 103.96], ["M9", 103.96, 147.16], ["M9", 103.96, 190.36], ["M9", 103.96, 233.56],
+    ["M9", 103.96, 276.76], ["M9", 147.16, 17.56], ["M9", 147.16, 60.76], ["M9", 147.16, 103.96],
+    ["M9", 147.16, 147.16], ["M9", 147.16, 190.36], ["M9", 147.16, 233.56], ["M9", 147.16, 276.76],
+    ["M9", 190.36, 17.56], ["M9", 190.36, 60.76], ["M9", 233.56, 17.56], ["M9", 233.56, 60.76],
+    ["M9", 276.76, 17.56], ["M9", 276.76, 60.76], ["M9", 319.96, 17.56], ["M9", 319.96, 60.76],
+]
+sources.VSS = [
+    ["M9", 6.76, 6.76], ["M9", 6.76, 49.96], ["M9", 6.76, 93.16], ["M9", 6.76, 136.36],
+    ["M9", 6.76, 179.56], ["M9", 6.76, 222.76], ["M9", 6.76, 265.96], ["M9", 49.96, 6.76],
+    ["M9", 49.96, 49.96], ["M9", 49.96, 93.16], ["M9", 49.96, 136.36], ["M9", 49.96, 179.56],
+    ["M9", 49.96, 222.76], ["M9", 49.96, 265.96], ["M9", 93.16, 6.76], ["M9", 93.16, 49.96],
+    ["M9", 93.16, 93.16], ["M9", 93.16, 136.36], ["M9", 93.16, 179.56], ["M9", 93.16, 222.76],
+    ["M9", 93.16, 265.96], ["M9", 136.36, 6.76], ["M9", 136.36, 49.96], ["M9", 136.36, 93.16],
+    ["M9", 136.36, 136.36], ["M9", 136.36, 179.56], ["M9", 136.36, 222.76], ["M9", 136.36, 265.96],
+    ["M9", 179.56, 6.76], ["M9", 179.56, 49.96], ["M9", 179.56, 93.16], ["M9", 222.76, 6.76],
+    ["M9", 222.76, 49.96], ["M9", 222.76, 93.16], ["M9", 265.96, 6.76], ["M9", 265.96, 49.96],
+    ["M9", 265.96, 93.16], ["M9", 309.16, 6.76], ["M9", 309.16, 49.96], ["M9", 309.16, 93.16],
+]
+
 # Modes
 [[mode]]
 name = "func"
