@@ -490,6 +490,33 @@ where the crossbar congests. The strips stand in the north 171 um of the west le
      - 9,500
      - 31%
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze the placed design has 8,426 um2 of cells and taps in the L, 6,472 um2
+of them below the chain strips, about 11% under the first estimate. On the first
+outline that puts the region below the strips at 34.9% and the whole L at 28.6%.
+We keep that outline. The crossbar is what congests there: the first global route
+overflowed on M6 where the outer window banks' buses cross the inner bank column,
+and a south leg 30 um shorter overflowed on 1.1% of the die and lost about 100 ps of
+setup after routing. The region below the strips therefore stays near 35%, lowered
+from 46% for the crossbar, and the notch stays at a third of the box.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die polygon (um)
+     - (0, 0), (0, 299.970), (165.024, 299.970), (165.024, 99.900),
+       (329.994, 99.900), (329.994, 0)
+   * - bounding box
+     - 329.994 x 299.970 um, 98,988 um2
+   * - notch
+     - 164.970 x 200.070 um, 33,005 um2 (33.3% of the box)
+   * - L
+     - 65,983 um2
+
 Placement follows the data flow:
 
 - The four chain strips stand upright in the north of the west leg, in two mirrored

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean checkout of the commit named, with
-its figures as the run's reports give them. A record beside this file tells what
+Each row is one run of the flow from the commit named (r01 and r02 from a clean
+checkout), with its figures as the run's reports give them. A record beside this file tells what
 the run decided. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
-the 10% SRAM derate and 30 ps of uncertainty. Hold is not judged before the clock
-tree.
+the 10% SRAM derate and 30 ps of uncertainty, hold at the fast corner. Hold is not
+judged before the clock tree. From r03 on, the figures are the sign-off command's,
+with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +47,21 @@ tree.
      - no route
      - no route
      - 49,799 placed cells, 37,217 um2 with macros
+   * - `r03 <r03_first_full_pass.rst>`_
+     - a9a04e1
+     - routed, GDS, whole sign-off
+     - +91.3
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 57,523 placed cells, 8,949 um2 of cells, 98,988 um2 die
+   * - `r04 <r04_rtl_freeze.rst>`_
+     - a9a04e1
+     - RTL freeze, outline
+     - as r03
+     - 
+     - 
+     - 
+     - 
+     - 98,988 um2 die box
