@@ -341,6 +341,25 @@ if {[catch {
         "[dict size $on_chain] of [llength $flops] on chains"
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     verdict "chains balanced" [expr {$spread <= 1}] "lengths differ by $spread"
+
+    # Supply pins
+    set unconnected {}
+    set supply_pins 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ne "POWER" && $kind ne "GROUND"} {
+                continue
+            }
+            incr supply_pins
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    verdict "every supply pin on its supply net" [expr {[llength $unconnected] == 0 && $supply_pins > 0}] \
+        [expr {[llength $unconnected] == 0 ? "$supply_pins pins" : "[llength $unconnected] unconnected: [join [lrange $unconnected 0 4] {, }]"}]
 } message]} {
     puts "check could not run: $message"
     puts "FAIL"
