@@ -64,6 +64,7 @@ SIGNOFF_OUT    := build/signoff
 include tools/tools.mk
 include flow/layout.mk
 include eco/eco.mk
+include eco/layout.mk
 include tools/checks.mk
 
 # Equivalence proves the last netlist of the flow

@@ -1,0 +1,227 @@
+# Stepping B: far candidate rule on the routed database
+source [file dirname [info script]]/../flow/settings.tcl
+
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out $::env(ECO_OUT)
+
+# Routing from M2 up only, since every layer through M1 must stay as in the base
+set_routing_layers -signal M2-M7 -clock $clock_layers
+set_global_routing_layer_adjustment M2-M5 $lower_layer_adjustment
+set_global_routing_layer_adjustment M6-M7 $upper_layer_adjustment
+global_route -start_incremental
+
+# Names without escapes, with . as the separator
+proc plain {name} {
+    return [string map [list "\\" "" / .] $name]
+}
+set nets [dict create]
+foreach net [$block getNets] {
+    dict set nets [plain [$net getName]] $net
+}
+set insts [dict create]
+foreach inst [$block getInsts] {
+    dict set insts [plain [$inst getName]] $inst
+}
+proc register {name} {
+    set pattern [string map {[ \\[ ] \\]} $name]
+    foreach key [dict keys $::insts "$pattern\$*"] {
+        return [dict get $::insts $key]
+    }
+    return NULL
+}
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Free spares
+# A spare gate is free while every input sits on its cluster's tie net and
+# its output is open. A spare flop stays on its scan chain, so for it only D
+# must be tied.
+proc take_spare {master x y} {
+    set best NULL
+    set best_distance 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $master || ![string match spare_* [$inst getName]]
+            || [dict exists $::used [$inst getName]]} {
+            continue
+        }
+        set free 1
+        if {[string match SDF* $master]} {
+            set net [[$inst findITerm D] getNet]
+            if {$net eq "NULL" || ![string match spare_*_tie* [$net getName]]} {
+                set free 0
+            }
+            set checked {}
+        } else {
+            set checked [$inst getITerms]
+        }
+        foreach iterm $checked {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                set free 0
+            } elseif {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tie* [$net getName]])} {
+                set free 0
+            }
+        }
+        if {!$free} {
+            continue
+        }
+        lassign [centre $inst] sx sy
+        set distance [expr {hypot($sx - $x, $sy - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no free $master spare"
+    }
+    dict set ::used [$best getName] $master
+    puts [format "eco: %s for %s, %.1f um from its loads" [$best getName] $master [expr {$best_distance / double($::dbu)}]]
+    return $best
+}
+set used [dict create]
+set touched [dict create]
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set ::touched [$old getName] $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    $inst setDoNotTouch $held
+    dict set ::touched [$net getName] $net
+}
+
+# Tapped nets
+proc tap {name} {
+    if {![dict exists $::nets $name]} {
+        error "no net $name in the base"
+    }
+    return [dict get $::nets $name]
+}
+proc output_net {name} {
+    set inst [register $name]
+    if {$inst eq "NULL"} {
+        error "no register $name in the base"
+    }
+    return [[$inst findITerm QN] getNet]
+}
+set prefix u_backend.u_match_output
+for {set i 0} {$i < 14} {incr i} {
+    set d($i) [tap "$prefix.first_distance\[$i\]"]
+}
+for {set i 0} {$i < 6} {incr i} {
+    set l($i) [tap "$prefix.first_length\[$i\]"]
+}
+set skip_first [tap $prefix.skip_first]
+set cfg_load [tap cfg_load]
+set rst [tap rst]
+set intake_qn [output_net "u_insert.intake_data\[32\]"]
+
+# Empty list
+# The base keeps no count net. skip_first is AOI21(A1, A2, B) with B high for
+# a length at or above the minimum, so A1 & A2 is the empty-list term, and the
+# rule takes it from there.
+set skip_driver [driver $skip_first]
+set skip_gate [$skip_driver getInst]
+if {![string match AOI21* [[$skip_gate getMaster] getName]]} {
+    error "skip_first is driven by [[$skip_gate getMaster] getName], not by an AOI21"
+}
+set empty_a [[$skip_gate findITerm A1] getNet]
+set empty_b [[$skip_gate findITerm A2] getNet]
+lassign [centre $skip_gate] x y
+
+# New cells
+# Spares are taken nearest to the skip_first gate, so the clusters beside the
+# match output serve first.
+proc gate {master inputs} {
+    set spare [take_spare $master $::x $::y]
+    set net [odb::dbNet_create $::block eco_far_[$spare getName]]
+    foreach {pin source} $inputs {
+        move_pin [$spare findITerm $pin] $source
+    }
+    move_pin [$spare findITerm Y] $net
+    return $net
+}
+
+# Rule flop
+set flop [take_spare SDFHx1_ASAP7_75t_R $x $y]
+set flop_qn [[$flop findITerm QN] getNet]
+set load_n [gate INVx1_ASAP7_75t_R [list A $cfg_load]]
+set hold [gate AO22x1_ASAP7_75t_R [list A1 $cfg_load A2 $intake_qn B1 $load_n B2 $flop_qn]]
+set next [gate NOR2x1_ASAP7_75t_R [list A $rst B $hold]]
+move_pin [$flop findITerm D] $next
+set rule [gate INVx1_ASAP7_75t_R [list A $flop_qn]]
+
+# Distance above 4,096
+set low [gate NOR4xp25_ASAP7_75t_R [list A $d(0) B $d(1) C $d(2) D $d(3)]]
+set middle [gate NOR4xp25_ASAP7_75t_R [list A $d(4) B $d(5) C $d(6) D $d(7)]]
+set high [gate NOR4xp25_ASAP7_75t_R [list A $d(8) B $d(9) C $d(10) D $d(11)]]
+set any_low [gate NAND3x1_ASAP7_75t_R [list A $low B $middle C $high]]
+set near [gate AOI22x1_ASAP7_75t_R [list A1 $d(12) A2 $any_low B1 $d(13) B2 $d(13)]]
+
+# Length of 4 in a non-empty list
+# The AO22's B inputs stay on the tie net, so it is an AND2.
+set upper [gate NOR4xp25_ASAP7_75t_R [list A $l(5) B $l(4) C $l(3) D $l(1)]]
+set miss [gate NAND3x1_ASAP7_75t_R [list A $rule B $upper C $l(2)]]
+set empty [gate AO22x1_ASAP7_75t_R [list A1 $empty_a A2 $empty_b]]
+set far [gate NOR4xp25_ASAP7_75t_R [list A $miss B $l(0) C $near D $empty]]
+
+# Join into skip_first
+set old_loads {}
+foreach iterm [$skip_first getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend old_loads $iterm
+    }
+}
+set skip_n [gate NOR2x1_ASAP7_75t_R [list A $skip_first B $far]]
+set skip_any [gate INVx1_ASAP7_75t_R [list A $skip_n]]
+foreach iterm $old_loads {
+    move_pin $iterm $skip_any
+}
+puts "eco: [llength $old_loads] skip_first loads moved"
+
+# Spare count
+set counts [dict create]
+dict for {name master} $used {
+    dict incr counts $master
+}
+puts "eco: [dict size $used] spare cells used"
+dict for {master count} $counts {
+    puts "eco: $count $master"
+}
+set clusters [dict create]
+foreach name [dict keys $used] {
+    dict incr clusters [lindex [split $name _] 1]
+}
+puts "eco: clusters [dict keys $clusters]"
+puts "eco: [dict size $touched] nets rewired"
+
+# Route the changed nets
+foreach net [dict values $touched] {
+    puts "eco: reroute [$net getName]"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/drc.rpt -verbose 1
+
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $out/$design.v

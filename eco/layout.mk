@@ -1,0 +1,47 @@
+# Stepping B layout, made from a copy of the final base database
+
+ECO_LAYOUT_DIR ?= build/$(TOP)_b
+ECO_BASE_DB    := $(call stage_db,final)
+
+# One change
+# $(1) folder under ECO_LAYOUT_DIR, $(2) change script, $(3) database it starts from
+define eco_change
+$(ECO_LAYOUT_DIR)/$(1)/$(TOP).odb: $(3) eco/$(2).tcl $(LAYOUT_COMMON)
+	@echo "stepping B: $(1)"
+	@rm -rf $(ECO_LAYOUT_DIR)/$(1)
+	@mkdir -p $(ECO_LAYOUT_DIR)/$(1)
+	cp $(3) $(ECO_LAYOUT_DIR)/$(1)/start.odb
+	THREADS=$(THREADS) ECO_IN=$(ECO_LAYOUT_DIR)/$(1)/start.odb ECO_OUT=$(ECO_LAYOUT_DIR)/$(1) \
+	    $(PNR) eco/$(2).tcl > $(ECO_LAYOUT_DIR)/$(1)/$(2).log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT_DIR)/$(1)/$(2).log; exit 1; }
+	rm $(ECO_LAYOUT_DIR)/$(1)/start.odb
+	@grep -E '^eco: [0-9]' $(ECO_LAYOUT_DIR)/$(1)/$(2).log
+
+$(ECO_LAYOUT_DIR)/$(1)/$(TOP).def: $(ECO_LAYOUT_DIR)/$(1)/$(TOP).odb
+
+$(ECO_LAYOUT_DIR)/$(1)/$(TOP).gds: $(ECO_LAYOUT_DIR)/$(1)/$(TOP).def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $$< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fakeram*' --out $$@ \
+	    > $(ECO_LAYOUT_DIR)/$(1)/merge_gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/$(1)/merge_gds.log; exit 1; }
+
+# Same cells in the same places, and the same shapes through M1 and V0, as
+# the base GDS
+eco-base-xor-$(1): $(ECO_LAYOUT_DIR)/$(1)/$(TOP).gds $(FINAL_GDS) eco/base_xor.py
+	$(PYTHON_EXE) eco/base_xor.py $(FINAL_GDS) $(ECO_LAYOUT_DIR)/$(1)/$(TOP).gds \
+	    > $(ECO_LAYOUT_DIR)/$(1)/base_xor.log 2>&1 \
+	    || { grep -E '^(layer|placements|base_xor)' $(ECO_LAYOUT_DIR)/$(1)/base_xor.log; exit 1; }
+	@grep -E '^base_xor' $(ECO_LAYOUT_DIR)/$(1)/base_xor.log
+
+.PHONY: eco-base-xor-$(1)
+endef
+
+# Each change alone on the base, and stepping B with both, the far rule
+# made on top of the oldest grant
+$(eval $(call eco_change,oldest_grant,oldest_grant,$(ECO_BASE_DB)))
+$(eval $(call eco_change,far_candidate,far_candidate,$(ECO_BASE_DB)))
+$(eval $(call eco_change,both,far_candidate,$(ECO_LAYOUT_DIR)/oldest_grant/$(TOP).odb))
+
+eco-layout: $(ECO_LAYOUT_DIR)/both/$(TOP).def
+eco-layout-check: eco-base-xor-oldest_grant eco-base-xor-far_candidate eco-base-xor-both
+
+.PHONY: eco-layout eco-layout-check
