@@ -107,6 +107,18 @@ clusters beside the match output. Buffers that the layout may want on the wires 
 the insert are not in the count. Each cluster's BUFx2 can serve for them, and the
 change stays under 30 cells with up to 15 of them.
 
+Layout
+------
+
+``oldest_grant.tcl`` and ``far_candidate.tcl`` make the two changes on a copy of the
+routed base, and ``base_xor.py`` holds the result to the base through M1 and V0
+(``make eco-layout``, ``make eco-layout-check``). In the first dry run the oldest
+grant used 4 BUFx2 and 2 INVx1 (three priority inverters read their order through
+an extra inverter), and the far rule 16 cells as above but with 5 NOR4 and 2 AO22:
+with no count net kept, its empty-list term is taken from the inputs of the gate
+that drives ``skip_first``, and an AO22 serves as the AND. Five of the 24 priority
+nets did not survive placement repair, so that change is not yet complete.
+
 Nets the base must keep
 -----------------------
 

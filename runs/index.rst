@@ -65,3 +65,12 @@ with extracted parasitics.
      - 
      - 
      - 98,988 um2 die box
+   * - `r05 <r05_stepping_b_dry_run.rst>`_
+     - bdc6e9d
+     - stepping B dry run, routed
+     - not timed
+     - 
+     - 
+     - 
+     - 520 (the base's)
+     - 22 spare cells used
