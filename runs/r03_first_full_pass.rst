@@ -49,7 +49,7 @@ tree with a buffer per SRAM           +40           0          +3.5       none r
 trial global route, stock derating    -38           not run    -16        1,497     none run
 route, M6/M7 derated, macros lifted   +91           0          +5.3       0         0
 whole sign-off 1                      +94           0          +3.6       0         0 judged
-whole sign-off 2 (this record)        +91           0          +3.6       0         0 judged
+whole sign-off 2 and 3                +91           0          +3.6       0         0 judged
 ====================================  ============  =========  =========  ========  =======
 
 The slack in the first three rows is the flow's own, with estimated parasitics.
@@ -57,8 +57,8 @@ The slack in the first three rows is the flow's own, with estimated parasitics.
 Sign-off
 --------
 
-The last whole run ended with every check passing but ``record``, which needs a run
-with ``--record`` and its file committed:
+The second whole run ended with every check passing but ``record``, which needs a
+run with ``--record`` and its file committed:
 
 .. code-block:: text
 
@@ -70,6 +70,21 @@ with ``--record`` and its file committed:
    PASS  drc          3 of 3 items passed, 3050 s
    SIGNOFF OPEN fife_mf (not signed off): 28 passed; open: record;
      not applicable: frozen, antenna, rebuilt, levels, faults
+
+A third whole run on the same layout, at a9a04e1 with ``--record``, passed the same
+28 checks and wrote the 18 main figures to ``runs/signoff.csv``. It then failed
+``record`` only because the pending row for it had become stale:
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row fife_mf:record: remove the row
+           note: 18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fife_mf (not signed off): 28 passed; failed: record
+
+With the file committed and the row removed, ``record`` passed against it on the
+bench figures (``--only lock,design,bench,record``). A whole run that prints
+SIGNOFF PASS is still to be made.
 
 ===================================  ============================================
 figure                               value
