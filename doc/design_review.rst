@@ -132,3 +132,62 @@ The bench runs named below are those of the top-level testbench (``workload``,
      - No deliberate offset. The macros are balanced with the registers, and short
        macro inputs get hold repair at the fast corner.
      - hold at the fast corner after the first clock tree
+
+Second review
+-------------
+
+A second review worked cases through the plan after the first full pass. Each
+case below was then turned into a test, an assertion or a check and run on the
+design as it stood. Where it failed, the design was fixed at the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 31 25
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - covered by
+   * - R14
+     - serious
+     - The old block's last walk meets only candidates whose hash check fails, so
+       nothing is queued, and the plan let the next block's window writes go ahead.
+       The next block's first row then overwrites row 0, the walk reaches
+       candidate 8 whose check matches, and a 4-byte match leaves as 12 bytes.
+       With ``m_ready`` low, old start records can also still wait in insert while
+       no walker walks.
+     - None needed in the RTL, which already opened the next block only after a
+       full drain (every start record taken, walkers idle, lists taken). The plan
+       and the interface specification now state that rule in place of the
+       weaker one.
+     - ``turnover``: the directed late-match block pair, and the boundary with
+       ``m_ready`` held low
+   * - R15
+     - serious
+     - ``rst_n`` cleared the synchroniser asynchronously and gated ``m_valid``
+       and ``s_axis_tready`` within the cycle. A fall of ``rst_n`` just before an
+       edge changes either inside the neighbours' setup window, on a path that
+       no timing check covers, and a parser that was not reset can be corrupted.
+     - Both edges of ``rst_n`` are synchronised to ``clk``, and the internal reset
+       and both port gates come from the registered output. ``rst_n`` must be low
+       for three cycles.
+     - ``reset``: a monitor that fails when either port changes between clock
+       edges, with ``rst_n`` falling at several points of the cycle. It failed on
+       the earlier RTL.
+   * - R16
+     - serious
+     - A base net that stepping B cuts could be routed on M1. Removing that wire
+       changes M1 and breaks the empty XOR, and keeping it shorts two drivers.
+     - None needed in the flow, which already routes signals on M2 to M7. The
+       plan now states the rule, and a check holds the routed base and both
+       respin layouts to it.
+     - the routing-layer check on the routed base and on stepping B
+   * - R17
+     - serious
+     - A packet sets minimum match 6 and stop length 5. A 5-byte result ends the
+       walk, the output skips it, and a 20-byte match further down the chain is
+       lost.
+     - A stop length below the minimum match is raised to it when the packet is
+       applied. The specification and the reference model state the clamp.
+     - ``config``: the directed case, which failed on the earlier RTL

@@ -20,7 +20,7 @@ Ports are listed in the order of the module header.
 port               dir   width  edge   use
 =================  ====  =====  =====  ===========================================================
 ``clk``            in    1      south  core clock, 1.0 GHz
-``rst_n``          in    1      south  reset, active low, asserted asynchronously
+``rst_n``          in    1      south  reset, active low, asynchronous, synchronised to ``clk``
 ``scan_clk``       in    1      south  scan shift clock, 100 MHz, asynchronous to ``clk``
 ``test_mode``      in    1      south  1 selects ``scan_clk`` and takes ``rst_n`` as the internal
                                        reset directly
@@ -83,7 +83,8 @@ minimum match 4, stop length 5 and a 256-byte window.
      - stop length
      - bytes, 33 disables the early stop
      - 32
-     - below 5 is taken as 5, above 33 as 33
+     - below 5 is taken as 5, above 33 as 33, and then below the minimum match as
+       the minimum match
    * - 27:24
      - window
      - log2 of the window in bytes
@@ -103,7 +104,9 @@ minimum match 4, stop length 5 and a 256-byte window.
 .. end-config-fields
 
 For example, a packet whose ``s_axis_tdata`` is ``0x0c210510`` sets depth 16,
-minimum match 5, no early stop (33) and a 4 KB window.
+minimum match 5, no early stop (33) and a 4 KB window. A packet with minimum match 6
+and stop length 5 gives a stop length of 6. A walk never ends on a result that the
+output then skips, so a list loses no longer match to the early stop.
 
 A packet between blocks, that is, with no data beat of an unfinished block accepted
 before it, applies to every later block until the next such packet. It is held at
@@ -207,8 +210,7 @@ two-entry output buffer, and there is no path from ``m_ready`` to ``m_valid`` or
 ``m_data`` within a cycle. The parser may change ``m_ready`` in any cycle and hold
 it low for any time, and one beat can leave every cycle while it is 1.
 
-No input reaches an output within a cycle, except ``rst_n`` through the reset
-gating.
+No input reaches an output within a cycle, ``rst_n`` included.
 
 Ordering
 --------
@@ -239,17 +241,36 @@ Reset
 There is one functional clock domain, the core domain on ``clk``, and ``rst_n``
 resets all of it. The scan clock domain has no reset of its own.
 
-``rst_n`` clears the two-stage reset synchroniser asynchronously, and the
-synchroniser's output gates ``s_axis_tready`` and ``m_valid``. Both handshakes
-therefore drop together as soon as ``rst_n`` falls, in the middle of a cycle if
-need be, and no transfer completes at any later edge until reset has ended. An edge
-that comes sooner after the fall of ``rst_n`` than the gating path's delay may still
-complete a transfer that was already offered. A sender that drops ``rst_n`` must
-not rely on the outcome of that one edge.
+``rst_n`` is asynchronous to ``clk``. A two-stage synchroniser on ``clk`` retimes
+both its edges, and the internal reset and the gates on ``s_axis_tready`` and
+``m_valid`` follow the synchroniser's registered output. Both ports therefore change
+only just after a rising edge of ``clk``, as every other output does. Counting the
+rising edges of ``clk`` after ``rst_n`` falls, with E1 the first:
+
+.. list-table:: Reset assertion
+   :header-rows: 1
+   :widths: 55 45
+
+   * - event
+     - edge
+   * - the synchroniser takes the low level
+     - E1, or E2 when the fall comes within the flop's setup time
+   * - internal reset asserted, ``s_axis_tready`` and ``m_valid`` fall
+     - just after E2 (E3)
+   * - every flop cleared
+     - E3 (E4)
+
+Transfers at E1 and E2 complete as usual. A match beat taken there is a correct
+beat of the lists before the reset. A stream beat taken there is lost with the rest
+of the traffic before the reset. From E3 (E4) on, no transfer completes until reset
+has ended.
+
+``rst_n`` must stay low for at least three ``clk`` periods, with ``clk`` running.
+A shorter pulse is either ignored or applied in full, never in part, because every
+flop follows the synchroniser's output.
 
 Reset ends at the second ``clk`` edge after ``rst_n`` rises, when the
-synchroniser's output rises. The reset has then reached every flop, and
-``rst_n`` may be low for any time with or without ``clk`` running. After reset:
+synchroniser's output rises. The reset has then reached every flop. After reset:
 
 - every valid flag is clear, and no list, candidate, walk or partial block is left,
   and nothing of the old traffic ever leaves ``m_data``,
@@ -309,10 +330,11 @@ either order, and the lists at the ports are the same either way.
        the row index wraps (c > 16,351). Those bytes are never compared, because a
        match length is capped at n - p.
    * - the next block's inserts against the old block's walks
-     - The next block's head and chain writes wait until no walker walks the old
-       block, and its window writes until no queue or lane holds a candidate of the
-       old block. The old lists are unaffected, and ``s_axis_tready`` falls once
-       intake is full.
+     - The next block's first data beat waits until the old block has fully
+       drained: every start record taken, every walker idle, every list taken by
+       the parser. Its window, head and chain writes therefore never meet an old
+       walk, even one whose current candidates all fail the hash check. The old
+       lists are unaffected, and ``s_axis_tready`` falls once intake is full.
    * - a block's first head read against the sweep
      - The read waits for the sweep's last write.
    * - a packet inside a block
@@ -326,8 +348,9 @@ either order, and the lists at the ports are the same either way.
    * - a result after its walk's stop
      - Dropped, so the list is as in the match rules.
    * - reset in mid-traffic
-     - Both handshakes drop at once, every valid flag clears, the settings return to
-       their defaults and the head table is swept before the next block (see Reset).
+     - Both handshakes drop together just after a clock edge, every valid flag
+       clears, the settings return to their defaults and the head table is swept
+       before the next block (see Reset).
 
 Test ports
 ----------

@@ -29,7 +29,11 @@ check turns away. The minimum match is applied once, at the output, and never
 changes what a walk does. The stop length ends a walk early once it has found a
 long enough match, and 33 turns that off because no match is longer than 32. The
 window bounds the distance. The stop length's floor is 5 so that a 4-byte result,
-which stepping B's far rule may skip at the output, can never end a walk.
+which stepping B's far rule may skip at the output, can never end a walk. For the
+same reason a stop length below the minimum match is raised to it when the packet
+is applied. With minimum match 6 and stop length 5, a walk whose nearest candidate
+matches 5 bytes would otherwise end there, the output would skip that result, and a
+20-byte match further down the chain would never be listed.
 
 A packet between blocks is held until every list of the earlier blocks has left and
 the pipeline is empty, and is then applied. One copy of each setting therefore
@@ -211,11 +215,16 @@ Insert flushes a block's last partial chain pair and window row with ``tlast``, 
 gives start records for every position, including the last three, which have empty
 lists. After the block's last head write the head table is swept clear, both macros
 at once in 256 cycles. Walks read no heads, and the sweep overlaps the old block's
-last walks. The next block's head and chain writes wait until no walker walks the
-old block and the sweep is done. Its window writes wait until no queue or lane holds
-a candidate of the old block. Without these waits the next block's chain writes
-would overwrite entries that the old block's last walks still follow, and a match
-at distance 16,378 would be lost.
+last walks. The next block's first data beat is taken into a row only once the old
+block has fully drained: every start record taken, every walker idle, every list
+buffer free and the output buffer empty, and the sweep done. Its window, head and
+chain writes therefore never meet an old walk. Waiting for the queues and lanes
+alone is not enough. A walk whose current candidates all fail the hash check has
+nothing queued, yet it may still reach a candidate in row 0 that the next block
+would already have overwritten, and with ``m_ready`` low the walkers stop while
+old start records still wait in insert. The full drain is the same condition that
+a packet between blocks waits for, and the throughput figure, measured on back-to-back
+blocks, includes its cost.
 
 The sweep also runs after every reset, with ``s_axis_tready`` held low. A head left
 by a block cut short then cannot give the next block a candidate before its start.
@@ -223,15 +232,18 @@ by a block cut short then cannot give the next block a candidate before its star
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchroniser. Every other flop has a synchronous reset derived from the
-synchroniser's output, and every flop is reset by the edge at which the
-synchroniser releases. ``s_axis_tready`` and ``m_valid`` are gated by the
-synchroniser's output, so both handshakes drop at once when ``rst_n`` falls, even
-between edges, and no port takes or offers a transfer while the logic behind it is
-in reset. Reset clears every valid flag, restores the default settings and starts
-the head sweep. The interface specification, section Reset, gives what is seen at
-the ports.
+``rst_n`` passes through a two-stage synchroniser on ``clk``, for both its
+assertion and its release. Every other flop has a synchronous reset derived from
+the synchroniser's output. ``s_axis_tready`` and ``m_valid`` are gated by the same
+registered output, so both handshakes fall just after a clock edge, together with
+the internal reset, and no port takes or offers a transfer while the logic behind
+it is in reset. An earlier form of the plan cleared the synchroniser
+asynchronously, which let ``rst_n`` reach both ports within a cycle. A fall of
+``rst_n`` shortly before an edge could then change ``m_valid`` inside the setup
+window of the parser's flops, and no timing check covers that path. Reset clears
+every valid flag, restores the default settings and starts the head sweep. The
+interface specification, section Reset, gives what is seen at the ports and the
+minimum pulse width.
 
 Memories and wrappers
 ---------------------
@@ -282,14 +294,16 @@ Clocks, resets and test
 ``clk`` (1.0 GHz) and ``scan_clk`` (100 MHz, asynchronous to ``clk``) meet in the
 clock mux (``clock_mux``, an AO22 and an inverter from the kit), which ``test_mode``
 selects. Its output clocks every flop and every macro, and functional logic sees
-only one clock at a time. The reset synchroniser (``reset_sync``) is two DFFASRHQNx1
-flops, cleared by ``rst_n``. With ``test_mode`` set, ``rst_n`` is the internal reset
-directly. The scan clock domain has no reset of its own.
+only one clock at a time. The reset synchroniser (``reset_sync``) is two plain
+DFFHQNx2 flops, a size that synthesis never uses elsewhere, so that the layout flow
+can tell them from the flops that it swaps for scan flops. With ``test_mode`` set,
+``rst_n`` is the internal reset directly. The scan clock domain has no reset of its
+own.
 
 Every flop other than the two synchroniser flops resets synchronously, because the
-kit's scan flops have no asynchronous reset. The path from ``rst_n`` through the
-synchroniser's clear to the two gated ports is asynchronous and is not timed
-against ``clk``, while the release is timed as usual.
+kit's scan flops have no asynchronous reset. In ``func`` the only path from
+``rst_n`` ends at the first synchroniser flop. Everything behind it, the two gated
+ports included, is timed against ``clk`` as usual.
 
 Clock gates (``clock_gate``, ICGx1 with its test enable on ``scan_en``) switch data
 registers only: lane data, lookaheads, list entries and row registers. Valid flags,
@@ -539,7 +553,11 @@ Placement follows the data flow:
 
 The west edge carries the 148 stream pins, the notch's south edge (165 um) the 130
 match pins, and the south edge the 21 clock, reset and scan pins. The notch carries
-no rows, cells or wires. Signals are routed on M1 to M7.
+no rows, cells or wires. Signal nets are routed on M2 to M7, and M1 holds only the
+cells' own shapes and the M1 ends of the vias that land on their pins. Stepping B
+can then cut or move any base connection without a change to M1, as the
+base-layer XOR requires. The routing-layer check holds every routed signal net to
+this, the spare nets included.
 
 Power and IR drop
 -----------------
@@ -582,8 +600,9 @@ Spares and stepping B
 
 Spare clusters are placed by region, with a column down each walker channel, so
 that every point of every row lies within 20 um (straight-line distance) of a
-cluster centre. Inputs are tied through tie cells, and the spares' nets are routed
-on M2 and above, so that an ECO can cut them without touching M1. The spare scan
+cluster centre. Inputs are tied through tie cells, and like every signal net the
+spares' nets are routed on M2 and above, so that an ECO can cut them without
+touching M1. The spare scan
 flops are stitched into the chains.
 
 .. list-table:: One cluster (kit areas)
