@@ -33,10 +33,13 @@ def clamp(value, low, high):
 
 
 def decode_config(data):
+    min_match = clamp((data >> 8) & 0x7, 4, 6)
+    # a walk must not stop on a result that the output filter skips
+    stop_len = max(clamp((data >> 16) & 0x3F, 5, 33), min_match)
     return Config(
         depth=clamp(data & 0x7F, 1, 64),
-        min_match=clamp((data >> 8) & 0x7, 4, 6),
-        stop_len=clamp((data >> 16) & 0x3F, 5, 33),
+        min_match=min_match,
+        stop_len=stop_len,
         window_log2=clamp((data >> 24) & 0xF, 8, 14),
         far_rule=(data >> 32) & 1,
     )

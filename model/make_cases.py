@@ -114,6 +114,21 @@ def spaced_copies(rng, count, distances):
     return bytes(out)
 
 
+def short_first(rng, count):
+    """One position whose nearest candidate has 5 equal bytes and the next one 20."""
+    phrase = high_bytes(rng, 20)
+    out = bytearray(high_bytes(rng, count))
+    position = count - 40
+    nearest = (10 + position) // 2
+    out[10:30] = phrase
+    out[30] = 0x21
+    out[nearest:nearest + 5] = phrase[:5]
+    out[nearest + 5] = 0x21
+    out[position:position + 20] = phrase
+    out[position + 20] = 0x22
+    return bytes(out)
+
+
 def must_matter(block, **fields):
     """Fail when a setting leaves the block's output as the defaults would give it."""
     config = fife_mf.decode_config(fife_mf.encode_config(**fields))
@@ -173,7 +188,15 @@ def case_config():
     beats += [Beat(fife_mf.encode_config(0, 7, 63, 15), 0, 1, 0)] + data_beats(repetitive(rng, 100))
     beats += [Beat(fife_mf.encode_config(100, 1, 2, 3) | 0xF0F0 << 40, 0x1234, 1, 1)]
     beats += data_beats(repetitive(rng, 100))
-    return beats, "depth 1 and 64, minimum match 5 and 6, stop length 5 and 33, windows 256 B to 16 KB, clamped fields"
+
+    # a stop length under the minimum match is raised to it, so the walk passes a result that the output skips
+    block = short_first(rng, 200)
+    raw = fife_mf.Config(min_match=6, stop_len=5)
+    require(fife_mf.block_beats(block, fife_mf.decode_config(fife_mf.encode_config(min_match=6, stop_len=5)))
+            != fife_mf.block_beats(block, raw), "config: the stop length floor changes nothing")
+    beats += [config_beat(min_match=6, stop_len=5)] + data_beats(block)
+    return beats, ("depth 1 and 64, minimum match 5 and 6, stop length 5 and 33, windows 256 B to 16 KB, "
+                   "clamped fields, a stop length raised to the minimum match")
 
 
 def case_packets():
@@ -268,7 +291,7 @@ def check_coverage(name, words, words_b):
         require(sum(1 for size in sizes if size > 4) >= 10, "repeat: too few lists of five or more")
         require(8 in sizes and 32 in lengths_of(words), "repeat: no full list or no 32-byte match")
     if name == "config":
-        require(blocks == 15, "config: expected 15 blocks, got %d" % blocks)
+        require(blocks == 16, "config: expected 16 blocks, got %d" % blocks)
     if name == "edges":
         require(blocks == 18, "edges: expected 18 blocks, got %d" % blocks)
     if name == "far":

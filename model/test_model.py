@@ -8,7 +8,7 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fife_mf import Beat, config_beat, data_beats, decode_beat, decode_config, find_matches  # noqa: E402
+from fife_mf import Beat, config_beat, data_beats, decode_beat, decode_config, encode_config, find_matches  # noqa: E402
 
 
 def own_hash(gram):
@@ -256,6 +256,19 @@ def test_config_clamps():
     check(run_block(LADDER, stop_len=2)[35], [(6, 7)])
     check(run_block(LADDER, depth=0)[35], [(6, 7)])
     check(run_block(LADDER, min_match=7)[36], [(6, 20), (7, 35)])
+
+
+def test_stop_raised_to_min_match():
+    for min_match, stop_len, expected in [(6, 5, 6), (7, 0, 6), (6, 7, 7), (5, 5, 5), (4, 2, 5), (6, 40, 33)]:
+        check(decode_config(encode_config(min_match=min_match, stop_len=stop_len)).stop_len, expected)
+
+    # abcdefghijklmnopqrst at 0, its first five bytes at 51, all of it again at 87 (n = 120)
+    target = b"abcdefghijklmnopqrst"
+    block = target + b"#" + high_bytes(30, 4) + target[:5] + b"$" + high_bytes(30, 5) + target + b"%" + high_bytes(12, 6)
+    p = 87
+    check(run_block(block, min_match=6, stop_len=5)[p], [(20, 87)])
+    check(run_block(block, min_match=5, stop_len=5)[p], [(5, 36)])
+    check(run_block(block, min_match=5, stop_len=6)[p], [(5, 36), (20, 87)])
 
 
 def test_far_rule():
