@@ -44,11 +44,10 @@ set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Reset
-# rst_n is asynchronous. It is asserted at once at the synchroniser and,
-# through the synchroniser's output, at the AND gates on s_axis_tready and
-# m_valid, and its release is retimed by the synchroniser. So it gets a bound
-# of one period to those pins and the first reset registers in place of a
-# clocked budget, and no hold check.
+# rst_n is asynchronous and, with test_mode at 0, enters only the first
+# synchroniser flop, which retimes both its edges. It gets a bound of one
+# period to that flop in place of a clocked budget, and no hold check,
+# because its source is not timed against clk.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -98,13 +98,13 @@ set mesh_width 1.6
 
 # Placement
 set place_density 0.55
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* ICG* DFFASRHQN*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFLQ* DHL* DLL* SDFL* ICG* DFFASRHQN*}
 set setup_margin 0.0
 
 # Scan
 set scan_chains 8
 set scan_master SDFHx1_ASAP7_75t_R
-set synchroniser_master DFFASRHQNx1_ASAP7_75t_R
+set synchroniser_master DFFHQNx2_ASAP7_75t_R
 
 # Spares
 set spare_reach 20.0

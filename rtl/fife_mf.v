@@ -123,7 +123,8 @@ module fife_mf #(
     .backend_idle(backend_idle)
   );
 
-  // rst_n clears rst_sync_n at once, so no beat is taken in the cycle in which reset falls
+  // The registered tready still shows 1 for the cycle in which the internal
+  // reset is asserted, so rst_sync_n closes the port for that cycle.
   assign s_axis_tready = insert_tready & rst_sync_n;
 
   // Head table
@@ -347,7 +348,7 @@ module fife_mf #(
     .m_ready(m_ready)
   );
 
-  // rst_n clears rst_sync_n at once, so no beat is offered in the cycle in which reset falls
+  // Likewise the output buffer's valid flag clears one cycle after the reset
   assign m_valid = backend_valid & rst_sync_n;
 
 endmodule

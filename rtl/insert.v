@@ -197,6 +197,11 @@ module insert (
   wire [5:0] field_stop_len = intake_data[21:16];
   wire [3:0] field_window_log2 = intake_data[27:24];
 
+  // The stop length is raised to the minimum match, because a walk that stops on a
+  // result that the output then skips would lose the longer matches behind it.
+  wire [2:0] min_match_clamped = (field_min_match < 3'd4) ? 3'd4 : (field_min_match > 3'd6) ? 3'd6 : field_min_match;
+  wire [5:0] stop_floor = (min_match_clamped == 3'd6) ? 6'd6 : 6'd5;
+
   always @(posedge clk) begin
     if (rst) begin
       cfg_depth <= 7'd32;
@@ -211,15 +216,10 @@ module insert (
       else
         cfg_depth <= field_depth;
 
-      if (field_min_match < 3'd4)
-        cfg_min_match <= 3'd4;
-      else if (field_min_match > 3'd6)
-        cfg_min_match <= 3'd6;
-      else
-        cfg_min_match <= field_min_match;
+      cfg_min_match <= min_match_clamped;
 
-      if (field_stop_len < 6'd5)
-        cfg_stop_len <= 6'd5;
+      if (field_stop_len < stop_floor)
+        cfg_stop_len <= stop_floor;
       else if (field_stop_len > 6'd33)
         cfg_stop_len <= 6'd33;
       else

@@ -52,10 +52,12 @@ module match_output #(
 
   // Minimum match: skip the short prefix
   // Lengths rise from entry 0 and start at 4, so only entries 0 and 1 can be under
-  // the largest minimum match of 6. Entry 0 and the decision to skip it are kept as
-  // named nets, so that the respin's far-match rule can join them in metal.
+  // the largest minimum match of 6. Entry 0, whether it is listed at all, and the
+  // decision to skip it are kept as named nets, so that the respin's far-match rule
+  // can join them in metal.
   (* keep *) wire [5:0]  first_length;
   (* keep *) wire [13:0] first_distance;
+  (* keep *) wire        first_listed;
   (* keep *) wire        skip_first;
   wire [5:0]             second_length;
   wire                   skip_second;
@@ -64,7 +66,8 @@ module match_output #(
   assign first_length = entries[19:14];
   assign first_distance = entries[13:0];
   assign second_length = entries[39:34];
-  assign skip_first = (count != 4'd0) && (first_length < {3'd0, cfg_min_match});
+  assign first_listed = count != 4'd0;
+  assign skip_first = first_listed && (first_length < {3'd0, cfg_min_match});
   assign skip_second = (count > 4'd1) && (second_length < {3'd0, cfg_min_match});
   assign listed = {entries[159:20], first_length, first_distance};
 

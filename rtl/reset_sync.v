@@ -1,4 +1,4 @@
-// Reset synchroniser, asserted asynchronously and released after two edges
+// Reset synchroniser, asserted and released on clk
 module reset_sync (
   input  clk,
   input  rst_n,
@@ -7,22 +7,20 @@ module reset_sync (
 
   wire first_qn;
 
-  // The cells have only QN. The first stage is cleared by rst_n and the
-  // second is set by it, so QN of the second stage is low in reset and goes
-  // high on the second edge after release without an inverter in the path.
-  DFFASRHQNx1_ASAP7_75t_R u_first (
+  // Both edges of rst_n are retimed, so the internal reset and the port gates
+  // that use rst_sync_n change only just after a clock edge. DFFHQNx2 is a size
+  // that synthesis never picks, which lets the layout flow tell these two flops
+  // from the ones that it swaps for scan flops. The cells have only QN, and the
+  // two inversions cancel.
+  DFFHQNx2_ASAP7_75t_R u_first (
     .CLK(clk),
-    .D(1'b1),
-    .RESETN(rst_n),
-    .SETN(1'b1),
+    .D(rst_n),
     .QN(first_qn)
   );
 
-  DFFASRHQNx1_ASAP7_75t_R u_second (
+  DFFHQNx2_ASAP7_75t_R u_second (
     .CLK(clk),
     .D(first_qn),
-    .RESETN(1'b1),
-    .SETN(rst_n),
     .QN(rst_sync_n)
   );
 

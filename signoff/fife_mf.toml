@@ -68,7 +68,7 @@ reason = "the layout flow swaps every flop for a scan flop and stitches the chai
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous active-low reset pin, asserted at once and released through the two-stage synchroniser"
+reason = "asynchronous active-low reset pin, retimed on both edges by the two-stage synchroniser on clk"
 
 [[crossing]]
 scheme = "other"

@@ -23,30 +23,20 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
-module DFFASRHQNx1_ASAP7_75t_R (
+module DFFHQNx2_ASAP7_75t_R (
   QN,
   D,
-  RESETN,
-  SETN,
   CLK
 );
 
   output QN;
   input  D;
-  input  RESETN;
-  input  SETN;
   input  CLK;
 
   reg q;
 
-  // Set wins when both are low, as in the kit
-  always @(posedge CLK or negedge RESETN or negedge SETN)
-    if (!SETN)
-      q <= 1'b1;
-    else if (!RESETN)
-      q <= 1'b0;
-    else
-      q <= D;
+  always @(posedge CLK)
+    q <= D;
 
   assign QN = ~q;
 
