@@ -1,5 +1,5 @@
 diff --git a/rtl/fife_mf.v b/rtl/fife_mf.v
-index b5b92e4..1d3b874 100644
+index e929201..d2c66cb 100644
 --- a/rtl/fife_mf.v
 +++ b/rtl/fife_mf.v
 @@ -123,6 +123,18 @@ module fife_mf #(
@@ -18,10 +18,10 @@ index b5b92e4..1d3b874 100644
 +      cfg_far_rule <= cfg_reserved;
 +  end
 +
-   // rst_n clears rst_sync_n at once, so no beat is taken in the cycle in which reset falls
+   // The registered tready still shows 1 for the cycle in which the internal
+   // reset is asserted, so rst_sync_n closes the port for that cycle.
    assign s_axis_tready = insert_tready & rst_sync_n;
- 
-@@ -323,6 +335,7 @@ module fife_mf #(
+@@ -324,6 +336,7 @@ module fife_mf #(
      .scan_en(scan_en),
      .cfg_stop_len(cfg_stop_len),
      .cfg_min_match(cfg_min_match),
@@ -50,7 +50,7 @@ index 0699cc2..eca4000 100644
      .list_count(list_count),
      .list_entries(list_entries),
 diff --git a/rtl/match_output.v b/rtl/match_output.v
-index 3555103..5fd92c5 100644
+index 54fba68..56852cc 100644
 --- a/rtl/match_output.v
 +++ b/rtl/match_output.v
 @@ -11,6 +11,7 @@ module match_output #(
@@ -61,7 +61,7 @@ index 3555103..5fd92c5 100644
    input  [2*LANES-1:0]        list_closed,
    input  [4*2*LANES-1:0]      list_count,
    input  [160*2*LANES-1:0]    list_entries,
-@@ -68,6 +69,14 @@ module match_output #(
+@@ -71,6 +72,14 @@ module match_output #(
    assign skip_second = (count > 4'd1) && (second_length < {3'd0, cfg_min_match});
    assign listed = {entries[159:20], first_length, first_distance};
  
@@ -76,7 +76,7 @@ index 3555103..5fd92c5 100644
    // Beat contents
    wire [3:0] sent;
    wire [3:0] start;
-@@ -76,7 +85,7 @@ module match_output #(
+@@ -79,7 +88,7 @@ module match_output #(
    wire [2:0] beat_count;
  
    assign sent = {1'b0, second_beat, 2'b00};
@@ -86,10 +86,10 @@ index 3555103..5fd92c5 100644
    assign list_end = remaining <= 4'd4;
    assign beat_count = list_end ? remaining[2:0] : 3'd4;
 diff --git a/tb/fife_mf_tb.sv b/tb/fife_mf_tb.sv
-index ab78399..007eb4d 100644
+index b3338c3..94749ce 100644
 --- a/tb/fife_mf_tb.sv
 +++ b/tb/fife_mf_tb.sv
-@@ -96,6 +96,7 @@ package fife_mf_tb_pkg;
+@@ -98,6 +98,7 @@ package fife_mf_tb_pkg;
      int unsigned cfg_min_match;
      int unsigned cfg_stop_len;
      int unsigned cfg_window_log2;
@@ -97,7 +97,7 @@ index ab78399..007eb4d 100644
  
      byte unsigned block_bytes [BLOCK_MAX];
      int           block_length = 0;
-@@ -121,6 +122,7 @@ package fife_mf_tb_pkg;
+@@ -123,6 +124,7 @@ package fife_mf_tb_pkg;
        cfg_min_match = 4;
        cfg_stop_len = 32;
        cfg_window_log2 = 14;
@@ -105,15 +105,15 @@ index ab78399..007eb4d 100644
        block_length = 0;
        block_open = 0;
        expect_q.delete();
-@@ -136,6 +138,7 @@ package fife_mf_tb_pkg;
-       cfg_min_match = (min_match < 4) ? 4 : (min_match > 6) ? 6 : min_match;
+@@ -139,6 +141,7 @@ package fife_mf_tb_pkg;
        cfg_stop_len = (stop_len < 5) ? 5 : (stop_len > 33) ? 33 : stop_len;
+       if (cfg_stop_len < cfg_min_match) cfg_stop_len = cfg_min_match;
        cfg_window_log2 = (window_log2 < 8) ? 8 : (window_log2 > 14) ? 14 : window_log2;
 +      cfg_far_rule = data[32];
      endfunction
  
      function logic [127:0] pack_beat(int position, int count, bit list_end, bit block_end,
-@@ -194,9 +197,11 @@ package fife_mf_tb_pkg;
+@@ -197,9 +200,11 @@ package fife_mf_tb_pkg;
          end
        end
  
@@ -127,7 +127,7 @@ index ab78399..007eb4d 100644
        kept = listed - first;
        if (kept <= 4) begin
          expect_q.push_back(pack_beat(position, kept, 1, block_end, lengths, distances, first));
-@@ -280,13 +285,16 @@ package fife_mf_tb_pkg;
+@@ -283,13 +288,16 @@ package fife_mf_tb_pkg;
        model_beat(data, keep, user, last);
      endfunction
  
@@ -146,8 +146,8 @@ index ab78399..007eb4d 100644
        word[7] = rnd() & 1;
        word[15:11] = 5'(rnd());
        word[23:22] = 2'(rnd());
-@@ -431,6 +439,34 @@ package fife_mf_tb_pkg;
-       return found;
+@@ -519,6 +527,34 @@ package fife_mf_tb_pkg;
+       gen[nearest + 5] = ~gen[position + 5];
      endfunction
  
 +    // Random bytes with copies of exactly 4 bytes from just inside and beyond 4,096 bytes back
@@ -181,7 +181,7 @@ index ab78399..007eb4d 100644
      function void push_random_block(int max_length);
        int length = chance(20) ? rnd_range(1, 40) : rnd_range(41, max_length);
        int kind = rnd_range(0, 3);
-@@ -1027,11 +1063,19 @@ module fife_mf_tb;
+@@ -1308,11 +1344,19 @@ module fife_mf_tb;
    task automatic run_golden_case(string name);
      string in_file = {"tests/cases/", name, ".in.hex"};
      string out_file = {"tests/cases/", name, ".out.hex"};
@@ -189,7 +189,7 @@ index ab78399..007eb4d 100644
      int handle;
      int beats = 0;
      int expected = 0;
-     int offset = bench.expect_q.size();
+     int offset;
  
 +    // A case that sets the far rule has its own expectation for stepping B
 +    handle = $fopen(stepping_file, "r");
@@ -201,7 +201,7 @@ index ab78399..007eb4d 100644
      handle = $fopen(in_file, "r");
      if (handle == 0) begin
        fail({"cannot open ", in_file});
-@@ -1084,6 +1128,54 @@ module fife_mf_tb;
+@@ -1369,6 +1413,54 @@ module fife_mf_tb;
      end
    endtask
  
@@ -256,7 +256,7 @@ index ab78399..007eb4d 100644
    task automatic run_random();
      for (int block = 0; block < 24; block++) begin
        bench.in_gap_percent = bench.rnd_range(0, 40);
-@@ -1130,6 +1222,7 @@ module fife_mf_tb;
+@@ -1421,6 +1513,7 @@ module fife_mf_tb;
        "edges":    run_edges();
        "golden":   run_golden();
        "random":   run_random();

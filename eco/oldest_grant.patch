@@ -1,8 +1,8 @@
 diff --git a/rtl/fife_mf.v b/rtl/fife_mf.v
-index 8b3f027..b5b92e4 100644
+index a13f4d8..e929201 100644
 --- a/rtl/fife_mf.v
 +++ b/rtl/fife_mf.v
-@@ -270,8 +270,9 @@ module fife_mf #(
+@@ -271,8 +271,9 @@ module fife_mf #(
          assign source_forward[source] = bank_forward[source*4+bank];
        end
  
@@ -14,7 +14,7 @@ index 8b3f027..b5b92e4 100644
        chain_arbiter #(
          .LANES(LANES)
        ) u_chain_arbiter (
-@@ -288,7 +289,7 @@ module fife_mf #(
+@@ -289,7 +290,7 @@ module fife_mf #(
          .write_valid(chain_wr_valid & (chain_wr_bank == bank)),
          .write_word(chain_wr_word),
          .write_data(chain_wr_data),

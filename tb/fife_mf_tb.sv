@@ -6,6 +6,8 @@ package fife_mf_tb_pkg;
 
   localparam int BLOCK_MAX = 16384;
   localparam int GEN_MAX = BLOCK_MAX + 256;
+  localparam bit [31:0] HASH_MULTIPLIER = 32'd2654435761;
+  localparam bit [31:0] HASH_INVERSE = 32'h0E8B_2F51;
 
   typedef struct {
     logic [127:0] data;
@@ -135,6 +137,7 @@ package fife_mf_tb_pkg;
       cfg_depth = (depth == 0) ? 1 : (depth > 64) ? 64 : depth;
       cfg_min_match = (min_match < 4) ? 4 : (min_match > 6) ? 6 : min_match;
       cfg_stop_len = (stop_len < 5) ? 5 : (stop_len > 33) ? 33 : stop_len;
+      if (cfg_stop_len < cfg_min_match) cfg_stop_len = cfg_min_match;
       cfg_window_log2 = (window_log2 < 8) ? 8 : (window_log2 > 14) ? 14 : window_log2;
     endfunction
 
@@ -431,6 +434,91 @@ package fife_mf_tb_pkg;
       return found;
     endfunction
 
+    // Hash words
+    // The multiplier is odd, so a word with any wanted hash is that hash times the multiplier's
+    // inverse mod 2^32.
+    function bit [31:0] gram_hash(int position);
+      bit [31:0] gram = {gen[position + 3], gen[position + 2], gen[position + 1], gen[position]};
+      return gram * HASH_MULTIPLIER;
+    endfunction
+
+    function void put_word(int position, bit [31:0] word);
+      for (int index = 0; index < 4; index++) gen[position + index] = word[8 * index +: 8];
+    endfunction
+
+    // Planted words
+    // A walk is planted as one word at its position and at its candidate, which then has exactly
+    // 4 equal bytes, and a number of words of the same bucket but another check between them.
+    // Every other gram of a planted bucket is then broken up by changing a byte that no planted
+    // word holds, so that the walk visits only what was planted.
+    bit          fixed [GEN_MAX];
+    bit          planted [GEN_MAX];
+    bit [11:0]   planted_buckets [$];
+
+    function void clear_plants();
+      for (int index = 0; index < GEN_MAX; index++) begin
+        fixed[index] = 0;
+        planted[index] = 0;
+      end
+      planted_buckets.delete();
+    endfunction
+
+    function void fix_word(int position, int bytes);
+      for (int index = 0; index < bytes; index++) fixed[position + index] = 1;
+      planted[position] = 1;
+    endfunction
+
+    function void plant_walk(int position, int candidate, int hops, int first, int step);
+      bit [31:0] word = rnd();
+      bit [31:0] hash = word * HASH_MULTIPLIER;
+      put_word(candidate, word);
+      put_word(position, word);
+      fix_word(candidate, 5);
+      fix_word(position, 5);
+      if (position + 4 < gen_length) gen[candidate + 4] = ~gen[position + 4];
+      for (int hop = 0; hop < hops; hop++) begin
+        bit [4:0] other = hash[19:15] + 5'(rnd_range(1, 31));
+        put_word(first + hop * step, {hash[31:20], other, 15'(rnd())} * HASH_INVERSE);
+        fix_word(first + hop * step, 4);
+      end
+      planted_buckets.push_back(hash[31:20]);
+    endfunction
+
+    function bit clear_strays();
+      for (int pass = 0; pass < 8; pass++) begin
+        bit clean = 1;
+        for (int place = 0; place + 4 <= gen_length; place++) begin
+          bit [31:0] hash = gram_hash(place);
+          if (planted[place]) continue;
+          foreach (planted_buckets[index]) begin
+            if (hash[31:20] != planted_buckets[index]) continue;
+            clean = 0;
+            for (int offset = 3; offset >= 0; offset--) begin
+              if (!fixed[place + offset]) begin
+                gen[place + offset] = 8'(rnd());
+                break;
+              end
+            end
+          end
+        end
+        if (clean) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Random bytes in which the given position finds 5 equal bytes at its nearest candidate and
+    // 20 at the next one, at 10
+    function void gen_short_first(int length, int position);
+      int nearest = (10 + position) / 2;
+      gen_random(length, 256);
+      for (int index = 0; index < 20; index++) begin
+        gen[10 + index] = gen[position + index];
+        if (index < 5) gen[nearest + index] = gen[position + index];
+      end
+      gen[30] = ~gen[position + 20];
+      gen[nearest + 5] = ~gen[position + 5];
+    endfunction
+
     function void push_random_block(int max_length);
       int length = chance(20) ? rnd_range(1, 40) : rnd_range(41, max_length);
       int kind = rnd_range(0, 3);
@@ -460,6 +548,7 @@ module fife_mf_tb;
   localparam int PROGRESS_LIMIT = 8000;
   localparam int INTAKE_LIMIT = 20000;
   localparam int SWEEP_LIMIT = 2000;
+  localparam int SWEEP_CYCLES = 256;
   localparam int GOLDEN_IN_MAX = 8192;
   localparam int GOLDEN_OUT_MAX = 65536;
 
@@ -564,16 +653,24 @@ module fife_mf_tb;
   wire core_clock = test_mode ? scan_clk : clk;
   real cycle_ns = 1.0;
 
-  bit     reset_acted = 0;
-  bit     in_take = 0;
-  longint accepted_beats = 0;
-  longint mark_cycle = -1;
-  longint intake_idle = 0;
-  longint release_cycle = -1;
-  longint first_ready_cycle = -1;
-  longint first_take_cycle = -1;
-  bit     valid_at_fall = 0;
-  longint out_beats_at_fall = 0;
+  // Rising edges as the clock generators make them
+  realtime clk_rise_time = -1.0;
+  realtime scan_clk_rise_time = -1.0;
+
+  bit      reset_acted = 0;
+  bit      reset_closed = 0;
+  realtime fall_time = 0;
+  bit      in_take = 0;
+  longint  accepted_beats = 0;
+  longint  mark_cycle = -1;
+  longint  intake_idle = 0;
+  longint  release_cycle = -1;
+  longint  first_ready_cycle = -1;
+  longint  first_take_cycle = -1;
+  bit      valid_at_fall = 0;
+  longint  out_beats_at_fall = 0;
+  longint  closing_out_beats = 0;
+  longint  closing_in_beats = 0;
 
   initial begin
     clk = 0;
@@ -590,14 +687,29 @@ module fife_mf_tb;
     m_ready = 0;
   end
 
-  // Reset edges fall at a fraction of the cycle after a rising clock edge, never on one.
+  // rst_n falls at a fraction of the cycle after a rising edge. The ports keep working up to the
+  // second edge after the fall, or the third when the fall comes in the last tenth of the cycle and
+  // may miss the synchroniser's setup. Transfers at those edges are checked as usual, and only
+  // then are the old lists and the unfinished stream dropped.
   task automatic reset_fall(real fraction);
+    int close_edge = (fraction > 0.9) ? 3 : 2;
+    longint out_before;
+    longint in_before;
     @(posedge core_clock);
     #(cycle_ns * fraction);
     valid_at_fall = s_axis_tvalid;
     out_beats_at_fall = out_beats;
+    fall_time = $realtime;
+    out_before = closing_out_beats;
+    in_before = closing_in_beats;
     rst_n = 0;
+    repeat (close_edge) @(posedge core_clock);
+    $display("rst_n fell %0.3f ns after an edge, %0d output and %0d stream beats taken before the close",
+             cycle_ns * fraction, closing_out_beats - out_before, closing_in_beats - in_before);
+    reset_closed = 1;
     reset_acted = 1;
+    in_take = 0;
+    s_axis_tvalid = 0;
     held_valid = 0;
     bench.model_reset();
     bench.drive_q.delete();
@@ -606,25 +718,29 @@ module fife_mf_tb;
   task automatic reset_rise(real fraction);
     @(posedge core_clock);
     #(cycle_ns * fraction);
+    if ($realtime - fall_time < 3.0 * cycle_ns)
+      fail($sformatf("rst_n was held low for %0.3f ns, less than three cycles", $realtime - fall_time));
     rst_n = 1;
+    reset_closed = 0;
     release_cycle = cycle;
     first_ready_cycle = -1;
     first_take_cycle = -1;
   endtask
 
-  // Both handshakes must drop as soon as reset is asserted, without waiting for an edge.
-  always @(negedge rst_n) begin
-    #(cycle_ns * 0.01);
-    if (s_axis_tready !== 1'b0) fail("s_axis_tready is not 0 right after rst_n fell");
-    if (m_valid !== 1'b0) fail("m_valid is not 0 right after rst_n fell");
-  end
+  // Both handshakes come from registers behind the synchroniser, so they may change only at a
+  // rising edge of the core clock, and never between edges when rst_n moves.
+  function automatic void check_port_change(string name, logic value);
+    realtime edge_time = test_mode ? scan_clk_rise_time : clk_rise_time;
+    if (edge_time < 0) return;
+    if ($realtime != edge_time)
+      fail($sformatf("%s changed to %b at %0.3f ns, %0.3f ns after the last rising clock edge", name,
+                     value, $realtime, $realtime - edge_time));
+    if (reset_closed && rst_n === 1'b0 && value === 1'b1)
+      fail($sformatf("%s rose while rst_n is low", name));
+  endfunction
 
-  always @(s_axis_tready or m_valid) begin
-    if (reset_acted && rst_n === 1'b0) begin
-      if (s_axis_tready === 1'b1) fail("s_axis_tready rose while rst_n is low");
-      if (m_valid === 1'b1) fail("m_valid rose while rst_n is low");
-    end
-  end
+  always @(s_axis_tready) check_port_change("s_axis_tready", s_axis_tready);
+  always @(m_valid) check_port_change("m_valid", m_valid);
 
   // ---------------------------------------------------------------------
   // Cycle loop
@@ -670,9 +786,9 @@ module fife_mf_tb;
       if ($isunknown(s_axis_tready)) fail("s_axis_tready is unknown after reset");
     end
 
-    if (!rst_n) begin
-      if (s_axis_tready !== 1'b0) fail("s_axis_tready is 1 while rst_n is low");
-      if (m_valid !== 1'b0) fail("m_valid is 1 while rst_n is low");
+    if (!rst_n && reset_closed) begin
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready is not 0 from the second edge after rst_n fell");
+      if (m_valid !== 1'b0) fail("m_valid is not 0 from the second edge after rst_n fell");
       return;
     end
     if (!reset_acted) return;
@@ -682,9 +798,13 @@ module fife_mf_tb;
       first_ready_cycle = cycle;
       if (release_cycle >= 0 && cycle - release_cycle > SWEEP_LIMIT)
         fail($sformatf("s_axis_tready first rose %0d cycles after reset", cycle - release_cycle));
+      if (release_cycle >= 0 && cycle - release_cycle < SWEEP_CYCLES)
+        fail($sformatf("s_axis_tready rose %0d cycles after reset, inside the head table sweep",
+                       cycle - release_cycle));
     end
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
       if (first_take_cycle < 0) first_take_cycle = cycle;
+      if (!rst_n) closing_in_beats++;
       in_take = 1;
       accepted_beats++;
       intake_idle = 0;
@@ -711,6 +831,7 @@ module fife_mf_tb;
     // Output handshake
     if (m_valid && m_ready) begin
       check_beat(m_data);
+      if (!rst_n) closing_out_beats++;
       out_idle = 0;
       intake_idle = 0;
     end else if (bench.expect_q.size() > 0 && m_ready) begin
@@ -751,6 +872,20 @@ module fife_mf_tb;
     longint target = accepted_beats + count;
     while (accepted_beats < target) @(posedge core_clock);
   endtask
+
+  // A directed case first checks that the model gives the list that it was built for, a single
+  // entry at the given position of the latest block.
+  function automatic void require_list(string name, int position, int length, int distance);
+    for (int index = bench.expect_q.size() - 1; index >= 0; index--) begin
+      logic [127:0] beat = bench.expect_q[index];
+      if (beat[13:0] != 14'(position)) continue;
+      if (beat[16:14] != 3'd1 || beat[24:19] != 6'(length) || beat[38:25] != 14'(distance))
+        fail($sformatf("%s: the model gives %s, not (%0d,%0d)", name, beat_text(beat), length,
+                       distance));
+      return;
+    end
+    fail($sformatf("%s: no expected beat for position %0d", name, position));
+  endfunction
 
   task automatic wait_block_ends(longint count);
     while (out_block_ends < count) @(posedge core_clock);
@@ -856,6 +991,11 @@ module fife_mf_tb;
   endtask
 
   task automatic run_turnover();
+    byte unsigned tail [24];
+    bit planted = 0;
+    int old_block;
+    longint old_beats;
+
     // The tail repeats the head, so the last walks reach position 0 while the next block starts.
     for (int block = 0; block < 3; block++) begin
       int length = (block == 2) ? BLOCK_MAX + 40 : BLOCK_MAX;
@@ -871,6 +1011,60 @@ module fife_mf_tb;
     bench.push_block(bench.gen_length);
     bench.push_block(bench.gen_length);
     bench.push_block(bench.gen_length);
+    wait_drained();
+
+    // The walk of 16,360 passes 60 candidates of its bucket whose check differs, and then meets
+    // candidate 8 with 4 equal bytes. The next block follows at once, and its bytes 8 to 19 are
+    // those of 16,360 to 16,371, so a walk that read the next block's row 0 would find 12. The
+    // walk of 16,380 does the same towards candidate 24. It is one of the block's last four
+    // starts, so a design that opened the next block at the last start would lose its match.
+    bench.push_config(64, 4, 32, 14);
+    for (int attempt = 0; attempt < 10 && !planted; attempt++) begin
+      bench.gen_random(BLOCK_MAX, 256);
+      bench.clear_plants();
+      bench.plant_walk(16360, 8, 60, 200, 266);
+      bench.plant_walk(16380, 24, 60, 333, 266);
+      planted = bench.clear_strays();
+    end
+    if (!planted) fail("no block was found without stray grams in the buckets of the walks");
+    for (int index = 0; index < 24; index++) tail[index] = bench.gen[16360 + index];
+    bench.push_block(BLOCK_MAX);
+    require_list("walk of 16,360 across the block boundary", 16360, 4, 16352);
+    require_list("walk of 16,380 across the block boundary", 16380, 4, 16356);
+    bench.gen_random(2000, 256);
+    for (int index = 0; index < 12; index++) bench.gen[8 + index] = tail[index];
+    bench.gen[20] = ~tail[12];
+    bench.gen[24] = ~tail[20];
+    bench.push_block(bench.gen_length);
+    wait_drained();
+
+    // The output is held across the block boundary, so the walkers stop at full list buffers
+    // while the old block's last start records wait in insert, and the next block is offered at
+    // once. The last 64 bytes repeat the first 64, with a copy broken every 8 bytes at 8,000, so
+    // the longest matches of the last positions lie where the next block writes first.
+    bench.push_config(32, 4, 32, 14);
+    bench.gen_random(BLOCK_MAX, 256);
+    for (int index = 0; index < 64; index++) begin
+      bench.gen[BLOCK_MAX - 64 + index] = bench.gen[index];
+      bench.gen[8000 + index] = (index % 8 == 7) ? ~bench.gen[index] : bench.gen[index];
+    end
+    old_block = bench.block_count;
+    bench.push_block(BLOCK_MAX);
+    old_beats = accepted_beats + bench.drive_q.size();
+    bench.gen_random(2000, 256);
+    bench.push_block(bench.gen_length);
+    while (bench.expect_block_q.size() > 0 && bench.expect_block_q[0] == old_block &&
+           bench.expect_q[0][13:0] < 14'(BLOCK_MAX - 88))
+      @(posedge core_clock);
+    out_hold_low = 1;
+    $display("output held at position %0d of the old block", bench.expect_q[0][13:0]);
+    wait_cycles(1000);
+    if (accepted_beats < old_beats)
+      fail($sformatf("the old block was not fully taken while the output was held, %0d beats short",
+                     old_beats - accepted_beats));
+    if (bench.expect_block_q[0] != old_block || bench.expect_q[0][13:0] > 14'(BLOCK_MAX - 64))
+      fail("the old block's last lists left before the output was held");
+    out_hold_low = 0;
   endtask
 
   task automatic run_config();
@@ -938,12 +1132,20 @@ module fife_mf_tb;
     bench.push_block(bench.gen_length);
     bench.push_config(3, 6, 20, 11);
     bench.push_block(bench.gen_length);
+
+    // A stop length of 5 under a minimum match of 6 is raised to 6, so the walk of 560 passes its
+    // 5-byte nearest candidate, which the output skips, and reaches the 20-byte one at 10.
+    bench.push_config(32, 6, 5, 14);
+    bench.gen_short_first(600, 560);
+    bench.push_block(bench.gen_length);
+    require_list("stop length under the minimum match", 560, 20, 550);
   endtask
 
   task automatic run_reset();
     byte unsigned saved [GEN_MAX];
     int saved_length;
     longint base;
+    real fractions [6] = '{0.1, 0.3, 0.5, 0.7, 0.85, 0.0};
     bench.in_gap_percent = 15;
     bench.in_gap_max = 3;
     out_stall_percent = 20;
@@ -1022,6 +1224,34 @@ module fife_mf_tb;
     reset_rise(0.5);
     wait_drained();
 
+    // Reset at several points of the cycle, the last 3 ps before an edge. Each fall comes once
+    // just after backed-up lists are released, and once as a block's first beats are taken.
+    fractions[5] = 1.0 - 0.003 / cycle_ns;
+    bench.in_gap_percent = 0;
+    out_stall_percent = 0;
+    foreach (fractions[index]) begin
+      bench.gen_repeats(2500, 16, 30, 2000, 30);
+      base = out_beats;
+      bench.push_block(bench.gen_length);
+      while (out_beats < base + 40) @(posedge core_clock);
+      out_hold_low = 1;
+      wait_cycles(300);
+      out_hold_low = 0;
+      reset_fall(fractions[index]);
+      wait_cycles(2);
+      reset_rise(0.5);
+
+      bench.push_block(bench.gen_length);
+      wait_accepted(1);
+      reset_fall(fractions[index]);
+      wait_cycles(2);
+      reset_rise(0.5);
+    end
+    $display("%0d output and %0d stream beats were taken between a fall of rst_n and the close",
+             closing_out_beats, closing_in_beats);
+    if (closing_out_beats == 0) fail("no output beat was taken between a fall of rst_n and the close");
+    if (closing_in_beats == 0) fail("no stream beat was taken between a fall of rst_n and the close");
+
     // Test mode with scan_en low. The core runs on scan_clk alone while clk keeps running,
     // so an edge of clk that reached the core would take a beat twice or lose an output.
     reset_fall(0.4);
@@ -1081,7 +1311,7 @@ module fife_mf_tb;
     int handle;
     int beats = 0;
     int expected = 0;
-    int offset = bench.expect_q.size();
+    int offset;
 
     handle = $fopen(in_file, "r");
     if (handle == 0) begin
@@ -1100,6 +1330,10 @@ module fife_mf_tb;
     $readmemh(in_file, golden_in);
     $readmemh(out_file, golden_out);
 
+    // Every case starts from the default settings, as the model does, whatever the case before it
+    // left behind. The packet is not counted as one of the case's beats.
+    bench.push_config(32, 4, 32, 14);
+    offset = bench.expect_q.size();
     while (beats < GOLDEN_IN_MAX && golden_in[beats][147] === 1'b1) begin
       bench.push_beat(golden_in[beats][127:0], golden_in[beats][143:128], golden_in[beats][145],
                       golden_in[beats][144]);
@@ -1163,11 +1397,16 @@ module fife_mf_tb;
 
     fork
       forever begin
-        #(period_ns / 2.0) clk = 1;
-        #(period_ns / 2.0) clk = 0;
+        #(period_ns / 2.0);
+        clk_rise_time = $realtime;
+        clk = 1;
+        #(period_ns / 2.0);
+        clk = 0;
       end
       forever begin
-        #(period_ns * 5.0) scan_clk = ~scan_clk;
+        #(period_ns * 5.0);
+        if (!scan_clk) scan_clk_rise_time = $realtime;
+        scan_clk = ~scan_clk;
       end
       cycle_loop();
     join_none
