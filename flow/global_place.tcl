@@ -44,6 +44,22 @@ if {$held == 0} {
     error "no chain arbiter registers found by name"
 }
 
+# Respin nets
+# Stepping B reconnects these kept nets in metal. Repair must neither buffer
+# nor rename them, so they are marked before the first repair.
+set respin_pattern {(u_chain_arbiter[./]grant_priority|u_match_output[./](first_length|first_distance|first_listed|skip_first))}
+set respin_nets 0
+foreach net [$block getNets] {
+    if {[regexp $respin_pattern [$net getName]]} {
+        $net setDoNotTouch 1
+        incr respin_nets
+    }
+}
+puts "respin nets: $respin_nets held from repair"
+if {$respin_nets != 46} {
+    error "expected 46 respin nets (24 grant priorities, 22 in the match output), found $respin_nets"
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
