@@ -1,0 +1,13 @@
+# One mode's constraints with every figure resolved, for the hand-off
+source [file dirname [info script]]/settings.tcl
+
+read_db $::env(HANDOFF_DB)
+read_slow_libraries
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+# The port budgets in the source SDC count from the clock's mean arrival at
+# the registers, through a helper of the sign-off package. Written out, they
+# refer to the register clock pin that the helper chose, and need no helper.
+write_sdc -no_timestamp $::env(HANDOFF_OUT)
