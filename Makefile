@@ -85,6 +85,7 @@ signoff-lock:
 
 signoff-validate:
 	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
+	$(SIGNOFF) validate signoff/$(TOP)_b.toml
 
 # Whole sign-off
 # The command judges the final layout, and the project's own checks cover

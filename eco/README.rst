@@ -38,10 +38,11 @@ ORed into ``skip_first`` of the match output. Settings change only while the pip
 empty, so this one register serves every list. In the layout the register is a
 spare scan flop. Its data input is built from the flop's own QN, ``cfg_load``,
 ``rst`` and the QN of the insert's ``intake_data[32]``. The new term is ORed into
-``skip_first`` (a non-empty list whose first length is below the minimum match), which
-the base keeps as a net of its own in the match output, as it keeps ``first_length``
-and ``first_distance``. The term itself must also require a non-empty list, because an
-empty list's entry registers hold stale values.
+``skip_first`` (a non-empty list whose first length is below the minimum match),
+which the base keeps as a net of its own in the match output, as it keeps
+``first_length``, ``first_distance`` and ``first_listed`` (the list is not empty).
+The term itself must also require a non-empty list, because an empty list's entry
+registers hold stale values, and it takes that from ``first_listed``.
 
 The patch also teaches the testbench the rule. Its model reads the bit from each
 packet, the golden run takes ``NAME.stepping_b.hex`` in place of ``NAME.out.hex``
@@ -58,66 +59,79 @@ Applying the patches
 of the base RTL under a hunk stops the build. The patches are made against the
 committed base and must be made again when the lines around a hunk change.
 
-=========================  =====================================================
-Target                     Result
-=========================  =====================================================
-``make eco-src``           patched sources in ``build/fife_mf_b/src/``
-``make eco-sim``           the base runs and ``+test=far`` on the patched sources
-``make eco-check-nets``    the check below on the synthesized base netlist
-=========================  =====================================================
+=============================  =================================================
+Target                         Result
+=============================  =================================================
+``make eco-src``               patched sources in ``build/fife_mf_b/src/``
+``make eco-sim``               the base runs and ``+test=far`` on the patched
+                               sources
+``make eco-design``            the design description of stepping B, with the
+                               patched sources and the far run
+``make eco-synth``             the patched RTL synthesized with the base's script
+``make eco-check-nets``        the check below on the synthesized and the final
+                               base netlists
+``make eco-layout``            both changes on a copy of the routed base
+``make eco-layout-check``      base-layer XOR and routing layers of each change
+``make eco-signoff``           the whole sign-off of stepping B
+=============================  =================================================
+
+The layout targets start from the base's final database and must be run at the
+base's ``THREADS``: the base stages count the thread count among their inputs, so
+another count rebuilds the base first.
 
 Spare cells
 -----------
 
 A spare cluster holds three each of NAND2x1, NAND3x1, NOR2x1, NOR4xp25, AOI22x1,
-AO22x1 and INVx1, BUFx2 buffers, tie cells and one SDFHx1. The far rule was mapped by
-hand onto these types and checked against the patched RTL's function over all 2^25
-input values of its cone, before the term for a non-empty list was added (one more
-NOR4, not yet checked that way). Synthesis of the earlier cone, limited to the
-cluster's cell types, gave 17 gates and the flop.
+AO22x1 and INVx1, BUFx2 buffers, tie cells and one SDFHx1. The far rule is mapped by
+hand onto these types. Whether the mapped gates equal the patched RTL is left to the
+equivalence and RTL checks of the stepping-B sign-off, which compare the changed
+layout's netlist with the patched RTL and its synthesis.
 
 =========  ================  ==========
 Cell       Oldest grant      Far rule
 =========  ================  ==========
 SDFHx1                       1
-NOR4xp25                     6
-NAND3x1                      2
-NOR2x1                       2
+NOR4xp25                     5
+NAND3x1                      1
+NAND2x1                      1
+NOR2x1                       1
 AOI22x1                      1
-AO22x1                       1
-INVx1                        3
-BUFx2      6 (budget)
-total      6                 16
+AO22x1                       2
+INVx1                        1
+BUFx2      6
+total      6                 13
 =========  ================  ==========
 
 The far rule's cells are:
 
 - the load mux, ``AO22(cfg_load, intake QN, ~cfg_load, flop QN)``, with one inverter
-  for ``~cfg_load``, and ``NOR2(rst, mux)`` into the flop's D pin
-- one inverter on the flop's QN for the rule bit
+  for ``~cfg_load``, and ``NOR2(rst, mux)`` into the flop's D pin; the flop's QN is
+  low while the rule is on
 - three NOR4 and a NAND3 for ``|d[11:0]``, and ``near = AOI22(d[12], |d[11:0], d[13], d[13])``,
   which is high for a distance of 4,096 or less
-- ``upper = NOR4(l[5], l[4], l[3], l[1])``, ``miss = NAND3(rule, upper, l[2])``,
-  ``empty = NOR4(count[3:0])`` and ``NOR4(miss, l[0], near, empty)`` for a 4-byte far
-  first entry of a non-empty list
-- ``NOR2`` and an inverter to OR it into ``skip_first``
+- ``rule_short = NOR4(flop QN, l[0], l[1], l[3])``, high with the rule on and length
+  bits 0, 1 and 3 low
+- ``NAND2(first_listed, l[2])`` and ``far_listed = NOR4(near, l[4], l[5], that NAND2)``,
+  high for a listed first entry with length bit 2 set, bits 4 and 5 low and a
+  distance beyond 4,096
+- ``AO22(skip_first, skip_first, rule_short, far_listed)``, which ORs the term into
+  ``skip_first`` and takes over its two loads
 
-Six NOR4 are more than one cluster holds, so the change takes cells from two
-clusters beside the match output. Buffers that the layout may want on the wires from
-the insert are not in the count. Each cluster's BUFx2 can serve for them, and the
-change stays under 30 cells with up to 15 of them.
+Buffers that the layout may want on the wires from the insert are not in the count.
+Each cluster's BUFx2 can serve for them, and the change stays under 30 cells with
+up to 16 of them.
 
 Layout
 ------
 
 ``oldest_grant.tcl`` and ``far_candidate.tcl`` make the two changes on a copy of the
-routed base, and ``base_xor.py`` holds the result to the base through M1 and V0
-(``make eco-layout``, ``make eco-layout-check``). In the first dry run the oldest
-grant used 4 BUFx2 and 2 INVx1 (three priority inverters read their order through
-an extra inverter), and the far rule 16 cells as above but with 5 NOR4 and 2 AO22:
-with no count net kept, its empty-list term is taken from the inputs of the gate
-that drives ``skip_first``, and an AO22 serves as the AND. Five of the 24 priority
-nets did not survive placement repair, so that change is not yet complete.
+routed base, and ``base_xor.py`` holds the result to the base through M1 and V0.
+Each script stops before any edit when a net that it taps is missing, so that a
+change is made whole or not at all. The base flow holds the 24 ``grant_priority``
+nets and the 22 match-output nets from repair, and the net check runs on the final
+netlist as well as on the synthesized one. The runs in ``runs/`` give the cells that
+each layout used.
 
 Nets the base must keep
 -----------------------
@@ -138,6 +152,7 @@ Name                                                      Kind      Change
 ``cfg_load``, ``rst``                                     net       far rule
 ``u_backend.u_match_output.first_length[0..5]``           net       far rule
 ``u_backend.u_match_output.first_distance[0..13]``        net       far rule
+``u_backend.u_match_output.first_listed``                 net       far rule
 ``u_backend.u_match_output.skip_first``                   net, cut  far rule
 ========================================================  ========  ========
 

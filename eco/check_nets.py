@@ -42,6 +42,7 @@ def needs(lanes):
         items.append((far, "tap", "%s.first_length[%d]" % (output, bit)))
     for bit in range(14):
         items.append((far, "tap", "%s.first_distance[%d]" % (output, bit)))
+    items.append((far, "tap", "%s.first_listed" % output))
     items.append((far, "cut", "%s.skip_first" % output))
     return items
 

@@ -1,6 +1,6 @@
 # Stepping B: the tree's RTL and testbench with both changes applied
 
-ECO_BUILD   := build/$(TOP)_b
+ECO_BUILD   := $(BUILD)_b
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := eco/oldest_grant.patch eco/far_candidate.patch
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL))
@@ -36,8 +36,27 @@ eco-sim: $(ECO_SRC)/applied
 	done; \
 	exit $$failed
 
-# The base netlist must keep every register and net that the changes tap
-eco-check-nets: $(SYNTH_NETLIST)
-	python3 eco/check_nets.py --lanes $(LANES) $(SYNTH_NETLIST)
+# Design description of stepping B
+# The base description with the patched sources, and the far run
+ECO_DESIGN := $(ECO_BUILD)/design.json
 
-.PHONY: eco-src eco-sim eco-check-nets
+$(ECO_DESIGN): design.json $(ECO_SRC)/applied
+	python3 -c 'import json, sys; \
+	    design = json.load(open("design.json")); \
+	    moved = lambda names: [sys.argv[1] + "/" + name for name in names]; \
+	    design["files"] = moved(design["files"]); \
+	    design["inc"] = moved(design["inc"]); \
+	    design["bench"]["files"] = moved(design["bench"]["files"]); \
+	    design["bench"]["inc"] = moved(design["bench"]["inc"]); \
+	    design["bench"]["plusargs"].append("+test=far"); \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+
+eco-design: $(ECO_DESIGN)
+
+# The base netlists must keep every register and net that the changes tap,
+# the final one too, since repair in the layout can rename a net
+eco-check-nets: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	python3 eco/check_nets.py --lanes $(LANES) $(SYNTH_NETLIST)
+	python3 eco/check_nets.py --lanes $(LANES) $(FINAL_NETLIST)
+
+.PHONY: eco-src eco-sim eco-design eco-check-nets

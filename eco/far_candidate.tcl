@@ -100,9 +100,15 @@ proc move_pin {iterm net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set ::touched [$old getName] $old
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $old_held
     }
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $net_held
     $inst setDoNotTouch $held
     dict set ::touched [$net getName] $net
 }
@@ -128,27 +134,20 @@ for {set i 0} {$i < 14} {incr i} {
 for {set i 0} {$i < 6} {incr i} {
     set l($i) [tap "$prefix.first_length\[$i\]"]
 }
+set first_listed [tap $prefix.first_listed]
 set skip_first [tap $prefix.skip_first]
 set cfg_load [tap cfg_load]
 set rst [tap rst]
 set intake_qn [output_net "u_insert.intake_data\[32\]"]
 
-# Empty list
-# The base keeps no count net. skip_first is AOI21(A1, A2, B) with B high for
-# a length at or above the minimum, so A1 & A2 is the empty-list term, and the
-# rule takes it from there.
-set skip_driver [driver $skip_first]
-set skip_gate [$skip_driver getInst]
-if {![string match AOI21* [[$skip_gate getMaster] getName]]} {
-    error "skip_first is driven by [[$skip_gate getMaster] getName], not by an AOI21"
-}
-set empty_a [[$skip_gate findITerm A1] getNet]
-set empty_b [[$skip_gate findITerm A2] getNet]
-lassign [centre $skip_gate] x y
-
 # New cells
 # Spares are taken nearest to the skip_first gate, so the clusters beside the
 # match output serve first.
+set skip_driver [driver $skip_first]
+if {$skip_driver eq "NULL"} {
+    error "skip_first has no driver"
+}
+lassign [centre [$skip_driver getInst]] x y
 proc gate {master inputs} {
     set spare [take_spare $master $::x $::y]
     set net [odb::dbNet_create $::block eco_far_[$spare getName]]
@@ -160,13 +159,14 @@ proc gate {master inputs} {
 }
 
 # Rule flop
+# The spare flop has QN only, so its D takes the rule's next state and QN is
+# low while the rule is on.
 set flop [take_spare SDFHx1_ASAP7_75t_R $x $y]
 set flop_qn [[$flop findITerm QN] getNet]
 set load_n [gate INVx1_ASAP7_75t_R [list A $cfg_load]]
 set hold [gate AO22x1_ASAP7_75t_R [list A1 $cfg_load A2 $intake_qn B1 $load_n B2 $flop_qn]]
 set next [gate NOR2x1_ASAP7_75t_R [list A $rst B $hold]]
 move_pin [$flop findITerm D] $next
-set rule [gate INVx1_ASAP7_75t_R [list A $flop_qn]]
 
 # Distance above 4,096
 set low [gate NOR4xp25_ASAP7_75t_R [list A $d(0) B $d(1) C $d(2) D $d(3)]]
@@ -175,22 +175,23 @@ set high [gate NOR4xp25_ASAP7_75t_R [list A $d(8) B $d(9) C $d(10) D $d(11)]]
 set any_low [gate NAND3x1_ASAP7_75t_R [list A $low B $middle C $high]]
 set near [gate AOI22x1_ASAP7_75t_R [list A1 $d(12) A2 $any_low B1 $d(13) B2 $d(13)]]
 
-# Length of 4 in a non-empty list
-# The AO22's B inputs stay on the tie net, so it is an AND2.
-set upper [gate NOR4xp25_ASAP7_75t_R [list A $l(5) B $l(4) C $l(3) D $l(1)]]
-set miss [gate NAND3x1_ASAP7_75t_R [list A $rule B $upper C $l(2)]]
-set empty [gate AO22x1_ASAP7_75t_R [list A1 $empty_a A2 $empty_b]]
-set far [gate NOR4xp25_ASAP7_75t_R [list A $miss B $l(0) C $near D $empty]]
+# Far first entry of 4 bytes
+# The two NOR4 split the term so that the join below is a single AO22:
+# rule on with length bits 0, 1 and 3 low, and a listed entry beyond 4,096
+# with bit 2 set and bits 4 and 5 low.
+set rule_short [gate NOR4xp25_ASAP7_75t_R [list A $flop_qn B $l(0) C $l(1) D $l(3)]]
+set not_listed_four [gate NAND2x1_ASAP7_75t_R [list A $first_listed B $l(2)]]
+set far_listed [gate NOR4xp25_ASAP7_75t_R [list A $near B $l(4) C $l(5) D $not_listed_four]]
 
 # Join into skip_first
+# With skip_first on both A pins the AO22 is skip_first OR the two halves.
 set old_loads {}
 foreach iterm [$skip_first getITerms] {
     if {[$iterm isInputSignal]} {
         lappend old_loads $iterm
     }
 }
-set skip_n [gate NOR2x1_ASAP7_75t_R [list A $skip_first B $far]]
-set skip_any [gate INVx1_ASAP7_75t_R [list A $skip_n]]
+set skip_any [gate AO22x1_ASAP7_75t_R [list A1 $skip_first A2 $skip_first B1 $rule_short B2 $far_listed]]
 foreach iterm $old_loads {
     move_pin $iterm $skip_any
 }

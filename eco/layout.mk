@@ -32,7 +32,11 @@ eco-base-xor-$(1): $(ECO_LAYOUT_DIR)/$(1)/$(TOP).gds $(FINAL_GDS) eco/base_xor.p
 	    || { grep -E '^(layer|placements|base_xor)' $(ECO_LAYOUT_DIR)/$(1)/base_xor.log; exit 1; }
 	@grep -E '^base_xor' $(ECO_LAYOUT_DIR)/$(1)/base_xor.log
 
-.PHONY: eco-base-xor-$(1)
+# Signal nets off M1 and below M8 after the change's own routing
+eco-route-check-$(1): $(ECO_LAYOUT_DIR)/$(1)/$(TOP).def checks/route_layers.py
+	$$(call route_check,$(ECO_LAYOUT_DIR)/$(1)/$(TOP).def)
+
+.PHONY: eco-base-xor-$(1) eco-route-check-$(1)
 endef
 
 # Each change alone on the base, and stepping B with both, the far rule
@@ -42,6 +46,19 @@ $(eval $(call eco_change,far_candidate,far_candidate,$(ECO_BASE_DB)))
 $(eval $(call eco_change,both,far_candidate,$(ECO_LAYOUT_DIR)/oldest_grant/$(TOP).odb))
 
 eco-layout: $(ECO_LAYOUT_DIR)/both/$(TOP).def
-eco-layout-check: eco-base-xor-oldest_grant eco-base-xor-far_candidate eco-base-xor-both
+eco-layout-check: eco-base-xor-oldest_grant eco-base-xor-far_candidate eco-base-xor-both \
+    eco-route-check-oldest_grant eco-route-check-far_candidate eco-route-check-both
 
-.PHONY: eco-layout eco-layout-check
+# Stepping-B sign-off
+# The configuration reads the patched sources through their own design
+# description, the patched netlist, and the base DEF as the frozen start.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_b.toml
+ECO_SIGNOFF_INPUTS := $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(FINAL_DEF) \
+    $(ECO_LAYOUT_DIR)/both/$(TOP).def $(ECO_LAYOUT_DIR)/both/$(TOP).gds
+
+eco-signoff-inputs: $(ECO_SIGNOFF_INPUTS)
+
+eco-signoff: $(ECO_SIGNOFF_INPUTS)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_b
+
+.PHONY: eco-layout eco-layout-check eco-signoff-inputs eco-signoff

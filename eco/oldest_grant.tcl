@@ -90,9 +90,15 @@ proc move_pin {iterm net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set ::touched [$old getName] $old
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $old_held
     }
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $net_held
     $inst setDoNotTouch $held
     dict set ::touched [$net getName] $net
 }
@@ -143,10 +149,16 @@ for {set bank 0} {$bank < 4} {incr bank} {
         incr rewired
     }
 }
-puts "eco: $rewired priority inverters to move"
+# Every priority net or none
+# A partial change would mix the two grant orders, so the script stops
+# before any edit when a net or its inverter is not as expected.
 foreach item $missing {
-    puts "eco: not moved: $item"
+    puts "eco: cannot move $item"
 }
+if {[llength $missing] > 0 || $rewired != 24} {
+    error "[llength $missing] of 24 priority nets cannot be moved, so nothing is changed"
+}
+puts "eco: $rewired priority inverters to move"
 
 # Age matrix sources
 # A bit with more than two moved inputs of one polarity gets a spare buffer,
