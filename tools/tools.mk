@@ -21,6 +21,25 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	    $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 
+# Synthesis of stepping B
+# The base script and settings on the patched copy of the RTL. Make reads
+# this file before eco/eco.mk, so the folders are spelled out from BUILD.
+ECO_SYNTH_DIR     := $(BUILD)_b/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_SYNTH_RTL      = $(addprefix $(BUILD)_b/src/,$(RTL))
+
+$(ECO_SYNTH_NETLIST): $(BUILD)_b/src/applied $(SYNTH_SDC) tools/synth.tcl
+	@echo "synthesis: $(TOP) stepping B, LANES=$(LANES)"
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	@mkdir -p $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports
+	@THREADS=$(THREADS) LANES=$(LANES) SYNTH_RTL="$(ECO_SYNTH_RTL)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages \
+	SYNTH_REPORTS=$(ECO_SYNTH_DIR)/reports \
+	    $(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
 # Place and route
 # Stage scripts take their inputs and outputs from environment variables and
 # are run as `$(PNR) flow/STAGE.tcl`.
@@ -100,4 +119,4 @@ tool-versions:
 	@$(POPPY) --version
 	@$(EQCHECK) --version
 
-.PHONY: sim equiv tool-versions
+.PHONY: eco-synth sim equiv tool-versions
