@@ -161,15 +161,13 @@ if {[llength $missing] > 0 || $rewired != 24} {
 puts "eco: $rewired priority inverters to move"
 
 # Age matrix sources
-# A bit with more than two moved inputs of one polarity gets a spare buffer,
-# or an inverter for the Q polarity, at the middle of those inputs.
-dict for {key inputs} $loads {
-    lassign $key bit polarity
-    set age [register "u_age_matrix.order\[$bit\]"]
-    if {$age eq "NULL"} {
-        error "no age matrix register order\[$bit\]"
-    }
-    set age_net [[$age findITerm QN] getNet]
+# The four banks' inverters of one bit lie in two pairs, banks 0 and 1 in the
+# west and banks 2 and 3 beside the age matrix. The register's QN drives one
+# spare per pair: a buffer (or, for the Q polarity, an inverter) at the near
+# pair's centre, and one beside the register that drives the long wire to the
+# far pair. The register then sees two short wires instead of the long one,
+# and each spare drives two inverters.
+proc centre_of {inputs} {
     set sx 0
     set sy 0
     foreach input $inputs {
@@ -177,26 +175,47 @@ dict for {key inputs} $loads {
         incr sx $x
         incr sy $y
     }
-    set x [expr {$sx / [llength $inputs]}]
-    set y [expr {$sy / [llength $inputs]}]
-    if {$polarity eq "Q"} {
-        set master INVx1_ASAP7_75t_R
-    } elseif {[llength $inputs] > 2} {
-        set master BUFx2_ASAP7_75t_R
-    } else {
-        set master ""
+    return [list [expr {$sx / [llength $inputs]}] [expr {$sy / [llength $inputs]}]]
+}
+dict for {key inputs} $loads {
+    lassign $key bit polarity
+    set age [register "u_age_matrix.order\[$bit\]"]
+    if {$age eq "NULL"} {
+        error "no age matrix register order\[$bit\]"
     }
-    set feed $age_net
-    if {$master ne ""} {
+    set age_net [[$age findITerm QN] getNet]
+    lassign [centre $age] ax ay
+
+    # Pairs by distance from the register
+    set ranked [lsort -real -index 0 [lmap input $inputs {
+        lassign [centre [$input getInst]] x y
+        list [expr {hypot($x - $ax, $y - $ay)}] $input
+    }]]
+    set half [expr {([llength $ranked] + 1) / 2}]
+    set near [lmap item [lrange $ranked 0 [expr {$half - 1}]] {lindex $item 1}]
+    set far [lmap item [lrange $ranked $half end] {lindex $item 1}]
+
+    set master [expr {$polarity eq "Q" ? "INVx1_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+    set tag [string tolower $polarity]
+    foreach group [list $near $far] side {near far} {
+        if {[llength $group] == 0} {
+            continue
+        }
+        if {$side eq "near"} {
+            lassign [centre_of $group] x y
+        } else {
+            set x $ax
+            set y $ay
+        }
         set spare [take_spare $master $x $y]
-        set feed [odb::dbNet_create $block "eco_age_order_${bit}_[string tolower $polarity]"]
+        set feed [odb::dbNet_create $block "eco_age_order_${bit}_${tag}_$side"]
         move_pin [$spare findITerm A] $age_net
         move_pin [$spare findITerm Y] $feed
+        foreach input $group {
+            move_pin $input $feed
+        }
     }
-    foreach input $inputs {
-        move_pin $input $feed
-    }
-    puts "eco: order\[$bit\] $polarity to [llength $inputs] inverters"
+    puts "eco: order\[$bit\] $polarity to [llength $near] near and [llength $far] far inverters"
 }
 
 # Spare count
