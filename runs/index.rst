@@ -74,3 +74,21 @@ with extracted parasitics.
      - 
      - 520 (the base's)
      - 22 spare cells used
+   * - `r06 <r06_second_review_base.rst>`_
+     - d922d15
+     - second review's fixes, routed, GDS, whole sign-off (SIGNOFF PASS)
+     - +116.0
+     - 0
+     - +3.7
+     - 0
+     - 0 judged
+     - 57,544 placed cells, 8,964 um2 of cells, 98,988 um2 die
+   * - `r06 <r06_second_review_base.rst>`_
+     - da7e4a8
+     - stepping B on the r06 base, whole sign-off
+     - -544
+     - see record
+     - see record
+     - 
+     - see record
+     - 25 spare cells used
