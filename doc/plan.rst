@@ -654,6 +654,14 @@ and V0, stays as in the base.
 Both changes are written as RTL patches in the first milestone and counted in cells
 on the first base netlist, before the outline is frozen.
 
+The changes made on the routed base (run r06) showed what the cell count did not:
+neither meets the cycle. The far rule's term follows the output's list mux, whose
+distance bits arrive after ``skip_first`` must be ready, and the age matrix was
+placed beside banks 2 and 3, 75 um from the arbiters of banks 0 and 1. A base meant
+to take these changes in metal must time each patch's new paths on the placed base:
+place the age matrix between the two pairs of arbiters, and keep a far flag per
+list, written with the list's first entry, so that the output only reads it.
+
 Estimates
 ---------
 

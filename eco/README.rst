@@ -20,11 +20,15 @@ inverter is needed. The per-bank order registers stay in place and are left unre
 The change needs each arbiter's priority as a kept net, ``grant_priority``, which
 synthesis then drives by one inverter from the QN pin of the bank's own
 ``rotate_order`` register. The change moves the input of each of these 24 inverters
-to the QN pin of the matching age matrix register, which takes each of those from 2
-loads to 6. We budget one BUFx2 for each of the six order bits to carry it to the
-four banks. Without the kept net, every grant gate that reads a ``rotate_order`` pin
-(up to 24 a bit and bank) would have to be moved, with about one buffer a bit and
-bank.
+to the matching age matrix register. Without the kept net, every grant gate that
+reads a ``rotate_order`` pin (up to 24 a bit and bank) would have to be moved.
+
+The four arbiters lie in two pairs, banks 2 and 3 beside the age matrix and banks 0
+and 1 about 75 um west of it. Each order bit's QN drives two spare buffers: one at
+the centre of the near pair, and one beside the register that drives the long wire
+to the far pair. That is 12 BUFx2 in all. The path from the age matrix through an
+arbiter into the chain loop still misses setup by 35 ps at SS (r06); a first
+version with one buffer a bit, at the centre of all four arbiters, missed by 80 ps.
 
 Far rule
 --------
@@ -99,8 +103,8 @@ NOR2x1                       1
 AOI22x1                      1
 AO22x1                       2
 INVx1                        1
-BUFx2      6
-total      6                 13
+BUFx2      12
+total      12                13
 =========  ================  ==========
 
 The far rule's cells are:
@@ -121,6 +125,19 @@ The far rule's cells are:
 Buffers that the layout may want on the wires from the insert are not in the count.
 Each cluster's BUFx2 can serve for them, and the change stays under 30 cells with
 up to 16 of them.
+
+Timing of the far rule
+----------------------
+
+The term is ORed into ``skip_first`` after the output's list mux, and the beat's
+start, slots and list end follow from ``skip_first`` in the same cycle. At SS,
+``first_distance`` leaves that mux 0.90 ns into the cycle, later than
+``skip_first`` must be ready, so no mapping onto spare gates can meet the clock:
+the changed layout misses by 544 ps at SS and 71 ps at TT (r06), and 12 pins of
+its wiring between two spare clusters exceed the slew limit. The patched RTL met
+the clock in synthesis only because synthesis could restructure the whole output.
+A base that is to take this change in metal needs the decision earlier, for
+example a kept far flag per list, written with the list's first entry.
 
 Layout
 ------
