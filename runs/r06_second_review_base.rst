@@ -153,3 +153,32 @@ clock tree to the base. It does not close:
   and the XOR of the two GDS files through M1 and V0 is empty, so this item is
   listed as a tool row and the base-layer XOR stands in.
 
+
+The whole stepping-B sign-off (``signoff run signoff/fife_mf_b.toml -j 8
+--record``, 53 minutes, on the layout that ``make eco-layout`` built at da7e4a8)
+ended **SIGNOFF OPEN**: every check that failed is on the pending list. As printed::
+
+    PASS  bench        14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    OPEN  frozen       7 of 8 items passed
+            fail layer/M1: 74 changes: _04163_ (VIA12 new at 154.629 213.993), ...
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 12 pins over; worst spare_030_2_6/A2 0.6766 ns (at most 0.32), ...
+    OPEN  slack        34 of 36 items passed
+            fail setup/func/SS: -0.54435 ns (at least 0), u_backend.u_match_output.current[3]$_DFFE_PP_/QN
+                to u_backend.u_match_output.main_data[42]$_DFF_P_/D; 219 of 26071 endpoints miss
+            fail setup/func/TT: -0.071384 ns (at least 0), ...; 158 of 26071 endpoints miss
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF OPEN fife_mf_b (not signed off): 26 passed; open: frozen, slack, electrical
+
+The bench ran the far run too, the frozen check held placement, ports, pins,
+outline, clock tree and V0 to the base, and hold is the base's (+3.7 ps at FF).
+Setup at SS misses at 219 endpoints. A timing run of our own on the sign-off's
+SS parasitics (the router's timer, without the sign-off's OCV derate) listed 220:
+170 beat registers of the match output, 16 free and closed flags of the match
+list and 9 of the output's own state (the far rule), and 25 chain-loop endpoints
+in walkers and chain macros (the oldest grant, by up to 35 ps). Its
+figures are in ``runs/signoff.csv`` under ``fife_mf_b``.
