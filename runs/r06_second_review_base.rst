@@ -182,3 +182,20 @@ SS parasitics (the router's timer, without the sign-off's OCV derate) listed 220
 list and 9 of the output's own state (the far rule), and 25 chain-loop endpoints
 in walkers and chain macros (the oldest grant, by up to 35 ps). Its
 figures are in ``runs/signoff.csv`` under ``fife_mf_b``.
+
+Limits of the turnover test
+---------------------------
+
+Six versions of ``rtl/insert.v`` with terms dropped from the drain rule (the
+start-record term, ``walkers_idle``, ``backend_idle``, and each pair of them) all
+passed the ``turnover`` run, and so did a trial fourth part of that run which
+held the output across the boundary of the planted block, so that the walks of
+16,360 and 16,380 started only after the release. A version printing the internal
+state showed why: the head sweep of 256 cycles begins before each block's last
+start and keeps ``s_axis_tready`` low, and at all 12 block ends of the run the
+walkers and the backend were idle 12 to 75 cycles after that start, long before
+the sweep ended. The drain rule's walker and
+backend terms are therefore shown needed only for a walk that outlasts the sweep,
+which takes up to 64 candidates with bank conflicts throughout; the bench makes no
+such walk. The trial part was not kept, since it showed no more than the first.
+These versions were run by hand and are not among the sign-off's mutants.
