@@ -199,3 +199,14 @@ backend terms are therefore shown needed only for a walk that outlasts the sweep
 which takes up to 64 candidates with bank conflicts throughout; the bench makes no
 such walk. The trial part was not kept, since it showed no more than the first.
 These versions were run by hand and are not among the sign-off's mutants.
+
+Clean checkout
+--------------
+
+A clean clone of 440b569 (same layout inputs as d922d15) ran ``.ci/run`` with an
+empty ``HOME``: 9 steps passed and none failed, in 666 s, while the stepping-B
+sign-off ran beside it. In the same clone ``make gds`` then built a final DEF
+with the same MD5 sum as the layout above, and ``make signoff`` (54 minutes)
+printed SIGNOFF PASS with 29 checks passed, ``record`` among them, so the recorded
+figures were met. Its own checks passed but for the clock check, which failed on
+window bank 7 as above, so the target itself exited with an error.
