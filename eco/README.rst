@@ -103,8 +103,8 @@ NOR2x1                       1
 AOI22x1                      1
 AO22x1                       2
 INVx1                        1
-BUFx2      12
-total      12                13
+BUFx2      12                4
+total      12                17
 =========  ================  ==========
 
 The far rule's cells are:
@@ -112,9 +112,10 @@ The far rule's cells are:
 - the load mux, ``AO22(cfg_load, intake QN, ~cfg_load, flop QN)``, with one inverter
   for ``~cfg_load``, and ``NOR2(rst, mux)`` into the flop's D pin; the flop's QN is
   low while the rule is on
+- four BUFx2 in a row that carry the flop's QN to the match output
 - three NOR4 and a NAND3 for ``|d[11:0]``, and ``near = AOI22(d[12], |d[11:0], d[13], d[13])``,
   which is high for a distance of 4,096 or less
-- ``rule_short = NOR4(flop QN, l[0], l[1], l[3])``, high with the rule on and length
+- ``rule_short = NOR4(repeated QN, l[0], l[1], l[3])``, high with the rule on and length
   bits 0, 1 and 3 low
 - ``NAND2(first_listed, l[2])`` and ``far_listed = NOR4(near, l[4], l[5], that NAND2)``,
   high for a listed first entry with length bit 2 set, bits 4 and 5 low and a
@@ -122,9 +123,16 @@ The far rule's cells are:
 - ``AO22(skip_first, skip_first, rule_short, far_listed)``, which ORs the term into
   ``skip_first`` and takes over its two loads
 
-Buffers that the layout may want on the wires from the insert are not in the count.
-Each cluster's BUFx2 can serve for them, and the change stays under 30 cells with
-up to 16 of them.
+The flop and its load mux are taken from the spare cluster beside the insert's
+``intake_data[32]`` register, and tap the copies of ``cfg_load`` and ``rst`` (nets
+that buffers drive from them) with a pin nearest that cluster. Only the flop's QN,
+which changes with a packet alone, runs the 330 um to the match output, repeated by
+four spare BUFx2, the first beside the flop and the others a quarter of the way
+apart; the other gates are taken beside the gate that drives ``skip_first``. With
+all the cells beside the match output, the taps from the insert broke the slew
+limit at 12 pins, and with the flop beside the insert but its QN unrepeated, at 6.
+
+The change uses 17 cells, under the 30 that each change may take.
 
 Timing of the far rule
 ----------------------
@@ -133,8 +141,7 @@ The term is ORed into ``skip_first`` after the output's list mux, and the beat's
 start, slots and list end follow from ``skip_first`` in the same cycle. At SS,
 ``first_distance`` leaves that mux 0.90 ns into the cycle, later than
 ``skip_first`` must be ready, so no mapping onto spare gates can meet the clock:
-the changed layout misses by 544 ps at SS and 71 ps at TT (r06), and 12 pins of
-its wiring between two spare clusters exceed the slew limit. The patched RTL met
+the changed layout misses by 558 ps at SS and 78 ps at TT (r06). The patched RTL met
 the clock in synthesis only because synthesis could restructure the whole output.
 A base that is to take this change in metal needs the decision earlier, for
 example a kept far flag per list, written with the list's first entry.

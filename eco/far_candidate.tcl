@@ -140,6 +140,45 @@ set cfg_load [tap cfg_load]
 set rst [tap rst]
 set intake_qn [output_net "u_insert.intake_data\[32\]"]
 
+# Nearest copy of a net
+# Repair may have buffered a tapped net into a tree. Every net that a chain of
+# buffers drives from it carries the same value, and the change taps the one
+# with a pin nearest to where the tap is needed, so that the net keeps its
+# routing elsewhere.
+proc nearest_copy {net x y} {
+    set copies [list $net]
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set copy [[$inst findITerm Y] getNet]
+            if {$copy ne "NULL" && [lsearch -exact $copies $copy] < 0} {
+                lappend copies $copy
+                lappend queue $copy
+            }
+        }
+    }
+    set best $net
+    set best_distance -1
+    foreach copy $copies {
+        foreach iterm [$copy getITerms] {
+            lassign [centre [$iterm getInst]] px py
+            set distance [expr {hypot($px - $x, $py - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $copy
+                set best_distance $distance
+            }
+        }
+    }
+    puts [format "eco: %s taken as %s, %d copies, %.1f um away" [$net getName] [$best getName] \
+        [llength $copies] [expr {$best_distance / double($::dbu)}]]
+    return $best
+}
+
 # New cells
 # Spares are taken nearest to the skip_first gate, so the clusters beside the
 # match output serve first.
@@ -160,13 +199,36 @@ proc gate {master inputs} {
 
 # Rule flop
 # The spare flop has QN only, so its D takes the rule's next state and QN is
-# low while the rule is on.
+# low while the rule is on. The flop and its load mux are taken beside the
+# insert's intake_data[32] register, so that cfg_load and that register's QN
+# stay short and only the flop's QN, which changes with a packet alone, runs
+# to the match output.
+lassign [list $x $y] output_x output_y
+lassign [centre [[driver $intake_qn] getInst]] x y
 set flop [take_spare SDFHx1_ASAP7_75t_R $x $y]
+lassign [centre $flop] x y
 set flop_qn [[$flop findITerm QN] getNet]
-set load_n [gate INVx1_ASAP7_75t_R [list A $cfg_load]]
-set hold [gate AO22x1_ASAP7_75t_R [list A1 $cfg_load A2 $intake_qn B1 $load_n B2 $flop_qn]]
-set next [gate NOR2x1_ASAP7_75t_R [list A $rst B $hold]]
+set local_load [nearest_copy $cfg_load $x $y]
+set local_rst [nearest_copy $rst $x $y]
+set load_n [gate INVx1_ASAP7_75t_R [list A $local_load]]
+set hold [gate AO22x1_ASAP7_75t_R [list A1 $local_load A2 $intake_qn B1 $load_n B2 $flop_qn]]
+set next [gate NOR2x1_ASAP7_75t_R [list A $local_rst B $hold]]
 move_pin [$flop findITerm D] $next
+
+# Rule wire to the match output
+# The flop's QN runs about 330 um, so four spare buffers repeat it, the first
+# beside the flop and the others a quarter of the way apart.
+set rule_qn $flop_qn
+foreach fraction {0.0 0.25 0.5 0.75} {
+    set bx [expr {$x + ($output_x - $x) * $fraction}]
+    set by [expr {$y + ($output_y - $y) * $fraction}]
+    set repeater [take_spare BUFx2_ASAP7_75t_R $bx $by]
+    set repeated [odb::dbNet_create $block eco_far_rule_[$repeater getName]]
+    move_pin [$repeater findITerm A] $rule_qn
+    move_pin [$repeater findITerm Y] $repeated
+    set rule_qn $repeated
+}
+lassign [list $output_x $output_y] x y
 
 # Distance above 4,096
 set low [gate NOR4xp25_ASAP7_75t_R [list A $d(0) B $d(1) C $d(2) D $d(3)]]
@@ -179,7 +241,7 @@ set near [gate AOI22x1_ASAP7_75t_R [list A1 $d(12) A2 $any_low B1 $d(13) B2 $d(1
 # The two NOR4 split the term so that the join below is a single AO22:
 # rule on with length bits 0, 1 and 3 low, and a listed entry beyond 4,096
 # with bit 2 set and bits 4 and 5 low.
-set rule_short [gate NOR4xp25_ASAP7_75t_R [list A $flop_qn B $l(0) C $l(1) D $l(3)]]
+set rule_short [gate NOR4xp25_ASAP7_75t_R [list A $rule_qn B $l(0) C $l(1) D $l(3)]]
 set not_listed_four [gate NAND2x1_ASAP7_75t_R [list A $first_listed B $l(2)]]
 set far_listed [gate NOR4xp25_ASAP7_75t_R [list A $near B $l(4) C $l(5) D $not_listed_four]]
 
