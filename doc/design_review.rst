@@ -162,7 +162,9 @@ design as it stood. Where it failed, the design was fixed at the cause.
        and the interface specification now state that rule in place of the
        weaker one.
      - ``turnover``: the directed late-match block pair, and the boundary with
-       ``m_ready`` held low
+       ``m_ready`` held low. The head sweep also keeps the next block back for 256
+       cycles after the last start, and every walk of the bench ends within it, so
+       the run does not show the walker and backend terms needed (r06).
    * - R15
      - serious
      - ``rst_n`` cleared the synchroniser asynchronously and gated ``m_valid``
