@@ -92,3 +92,12 @@ with extracted parasitics.
      - 
      - see record
      - 25 spare cells used
+   * - `r06 <r06_second_review_base.rst>`_
+     - 4740361
+     - stepping B, far rule's taps shortened, whole sign-off (SIGNOFF OPEN)
+     - -558
+     - see record
+     - +3.7
+     - 
+     - 0 judged
+     - 29 spare cells used

@@ -200,6 +200,38 @@ which takes up to 64 candidates with bank conflicts throughout; the bench makes 
 such walk. The trial part was not kept, since it showed no more than the first.
 These versions were run by hand and are not among the sign-off's mutants.
 
+Stepping B, second layout
+-------------------------
+
+The slew misses came from the far rule's two taps in the insert,
+``intake_data[32]`` and ``cfg_load``, which ran to spares beside the match
+output. The flop and its load mux now come from the cluster beside the insert's
+register and tap the nearest buffered copies of ``cfg_load`` and ``rst``, and four
+spare BUFx2 repeat the flop's QN over the 330 um to the output (17 cells in all).
+A partial run (parasitics, slack and electrical) with the flop moved but its QN
+unrepeated still found 6 pins over, on that QN; with the repeaters none.
+
+The whole stepping-B sign-off on that layout (commit 4740361, ``--record``, 56
+minutes) ended **SIGNOFF OPEN** with 27 checks passed and only frozen and slack
+open, both on their pending rows::
+
+    OPEN  frozen       7 of 8 items passed
+            fail layer/M1: 84 changes: _04952_ (VIA12 gone from 84.969 127.395), ...
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        34 of 36 items passed
+            fail setup/func/SS: -0.558 ns (at least 0), u_backend.u_match_output.current[3]$_DFFE_PP_/QN
+                to u_backend.u_match_output.main_data[42]$_DFF_P_/D; 221 of 26071 endpoints miss
+            fail setup/func/TT: -0.077954 ns (at least 0), ...; 164 of 26071 endpoints miss
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN fife_mf_b (not signed off): 27 passed; open: frozen, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures replace the first run's under ``fife_mf_b`` in ``runs/signoff.csv``.
+The far rule's path is 14 ps worse than in the first layout, which the repeated
+rule wire does not explain, since the worst path does not pass it; we have not
+looked further, as the miss is structural either way.
+
 Clean checkout
 --------------
 

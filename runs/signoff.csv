@@ -30,8 +30,8 @@ fife_mf_b,exceptions,6
 fife_mf_b,hold_slack_ns,0.003725
 fife_mf_b,max_delays_ns,1
 fife_mf_b,period_ns,1
-fife_mf_b,power_mw,88.5062
-fife_mf_b,setup_slack_ns,-0.544354
+fife_mf_b,power_mw,88.5058
+fife_mf_b,setup_slack_ns,-0.558
 fife_mf_b,synth_cells,42581
 fife_mf_b,timed_endpoints,52417
-fife_mf_b,wire_length_um,839219
+fife_mf_b,wire_length_um,838870
