@@ -58,3 +58,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 120
+
+# outline fixed at RTL freeze: 329.994 x 299.970 um box, notch a third of it
+[[goal]]
+figure = "die_area_um2"
+max = 99000
