@@ -86,6 +86,7 @@ module fife_mf #(
   insert u_insert (
     .clk(core_clk),
     .rst(rst),
+    .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
     .s_axis_tuser(s_axis_tuser),

@@ -6,6 +6,7 @@
 module insert (
   input              clk,
   input              rst,
+  input              scan_en,
   input      [127:0] s_axis_tdata,
   input      [15:0]  s_axis_tkeep,
   input              s_axis_tuser,
@@ -79,14 +80,24 @@ module insert (
   end
 
   // The data registers take the pins whenever they are free, valid or not, so that the late
-  // tvalid drives only the two valid flags and not 290 load enables.
-  always @(posedge clk) begin
-    if (intake_refill & skid_valid) begin
+  // tvalid drives only the two valid flags and not the clock gates.
+  wire intake_clk;
+  wire skid_clk;
+
+  clock_gate u_gate_intake (
+    .clk(clk),
+    .enable(intake_refill),
+    .scan_en(scan_en),
+    .gated_clk(intake_clk)
+  );
+
+  always @(posedge intake_clk) begin
+    if (skid_valid) begin
       intake_data <= skid_data;
       intake_keep <= skid_keep;
       intake_user <= skid_user;
       intake_last <= skid_last;
-    end else if (intake_refill) begin
+    end else begin
       intake_data <= s_axis_tdata;
       intake_keep <= s_axis_tkeep;
       intake_user <= s_axis_tuser;
@@ -94,13 +105,18 @@ module insert (
     end
   end
 
-  always @(posedge clk) begin
-    if (~skid_valid) begin
-      skid_data <= s_axis_tdata;
-      skid_keep <= s_axis_tkeep;
-      skid_user <= s_axis_tuser;
-      skid_last <= s_axis_tlast;
-    end
+  clock_gate u_gate_skid (
+    .clk(clk),
+    .enable(~skid_valid),
+    .scan_en(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always @(posedge skid_clk) begin
+    skid_data <= s_axis_tdata;
+    skid_keep <= s_axis_tkeep;
+    skid_user <= s_axis_tuser;
+    skid_last <= s_axis_tlast;
   end
 
   // Bytes in the beat at intake
@@ -262,17 +278,43 @@ module insert (
     end
   end
 
-  always @(posedge clk) begin
-    if (beat_load & row_half)
-      row_data[255:128] <= intake_data;
-    else if (beat_load)
-      row_data[127:0] <= intake_data;
-    else if (look_shift & source_row)
-      row_data <= {8'h00, row_data[255:8]};
+  // Row halves and number
+  // A beat load and a shift never meet, because a beat loads only into an empty row.
+  // The shift is still qualified with ~beat_load, so each half keeps its old next state.
+  wire row_shift = look_shift & source_row & ~beat_load;
+  wire row_high_clk;
+  wire row_low_clk;
+  wire row_number_clk;
 
-    if (beat_load & ~row_half)
-      row_number <= in_block ? beat_count[9:1] : 9'd0;
-  end
+  clock_gate u_gate_row_high (
+    .clk(clk),
+    .enable((beat_load & row_half) | row_shift),
+    .scan_en(scan_en),
+    .gated_clk(row_high_clk)
+  );
+
+  clock_gate u_gate_row_low (
+    .clk(clk),
+    .enable((beat_load & ~row_half) | row_shift),
+    .scan_en(scan_en),
+    .gated_clk(row_low_clk)
+  );
+
+  clock_gate u_gate_row_number (
+    .clk(clk),
+    .enable(beat_load & ~row_half),
+    .scan_en(scan_en),
+    .gated_clk(row_number_clk)
+  );
+
+  always @(posedge row_high_clk)
+    row_data[255:128] <= beat_load ? intake_data : {8'h00, row_data[255:136]};
+
+  always @(posedge row_low_clk)
+    row_data[127:0] <= beat_load ? intake_data : row_data[135:8];
+
+  always @(posedge row_number_clk)
+    row_number <= in_block ? beat_count[9:1] : 9'd0;
 
   assign win_wr_row = row_number;
   assign win_wr_data = row_data;
@@ -354,9 +396,17 @@ module insert (
     end
   end
 
-  always @(posedge clk)
-    if (look_shift)
-      look_data <= {row_data[7:0], look_data[255:8]};
+  wire look_clk;
+
+  clock_gate u_gate_look (
+    .clk(clk),
+    .enable(look_shift),
+    .scan_en(scan_en),
+    .gated_clk(look_clk)
+  );
+
+  always @(posedge look_clk)
+    look_data <= {row_data[7:0], look_data[255:8]};
 
   assign start_lookahead = look_data;
   assign start_last = ~look_real[1];
@@ -414,12 +464,19 @@ module insert (
       hash1_valid <= tap_capture;
   end
 
-  always @(posedge clk) begin
-    if (tap_capture) begin
-      hash1_sum <= sum5;
-      hash1_carry <= carry5;
-      hash1_pos <= tap_pos;
-    end
+  wire hash1_clk;
+
+  clock_gate u_gate_hash1 (
+    .clk(clk),
+    .enable(tap_capture),
+    .scan_en(scan_en),
+    .gated_clk(hash1_clk)
+  );
+
+  always @(posedge hash1_clk) begin
+    hash1_sum <= sum5;
+    hash1_carry <= carry5;
+    hash1_pos <= tap_pos;
   end
 
   // Hash stage two, final add
@@ -434,12 +491,19 @@ module insert (
       hash2_valid <= hash1_valid;
   end
 
-  always @(posedge clk) begin
-    if (hash2_ready & hash1_valid) begin
-      hash2_bucket <= hash[31:20];
-      hash2_check <= hash[19:15];
-      hash2_pos <= hash1_pos;
-    end
+  wire hash2_clk;
+
+  clock_gate u_gate_hash2 (
+    .clk(clk),
+    .enable(hash2_ready & hash1_valid),
+    .scan_en(scan_en),
+    .gated_clk(hash2_clk)
+  );
+
+  always @(posedge hash2_clk) begin
+    hash2_bucket <= hash[31:20];
+    hash2_check <= hash[19:15];
+    hash2_pos <= hash1_pos;
   end
 
   // Head read. A macro written this cycle takes no read, so two positions in one row are
@@ -457,12 +521,19 @@ module insert (
       read_valid <= head_issue;
   end
 
-  always @(posedge clk) begin
-    if (head_issue) begin
-      read_bucket <= hash2_bucket;
-      read_check <= hash2_check;
-      read_pos <= hash2_pos;
-    end
+  wire read_clk;
+
+  clock_gate u_gate_read (
+    .clk(clk),
+    .enable(head_issue),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    read_bucket <= hash2_bucket;
+    read_check <= hash2_check;
+    read_pos <= hash2_pos;
   end
 
   // Head write, one cycle after the read
@@ -521,9 +592,23 @@ module insert (
     end
   end
 
-  always @(posedge clk)
-    if (read_valid)
-      record[record_write] <= {old_head, old_valid, read_check};
+  genvar index;
+
+  generate
+    for (index = 0; index < 8; index = index + 1) begin : gen_record
+      wire record_clk;
+
+      clock_gate u_gate_record (
+        .clk(clk),
+        .enable(read_valid & (record_write == index)),
+        .scan_en(scan_en),
+        .gated_clk(record_clk)
+      );
+
+      always @(posedge record_clk)
+        record[index] <= {old_head, old_valid, read_check};
+    end
+  endgenerate
 
   wire [19:0] record_head = record[record_read];
   assign start_cand = record_head[19:6];
@@ -542,14 +627,33 @@ module insert (
   wire pair_write = read_valid & read_pos[2];
   wire flush_write = flushing & ~flush_step[2] & pending_valid[flush_step[1:0]];
 
-  always @(posedge clk)
-    if (read_valid & ~read_pos[2])
-      pending_entry[read_pos[1:0]] <= entry;
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : gen_pending
+      wire pending_clk;
 
-  always @(posedge clk) begin
-    if (read_valid)
-      last_word <= read_pos[13:3];
-  end
+      clock_gate u_gate_pending (
+        .clk(clk),
+        .enable(read_valid & ~read_pos[2] & (read_pos[1:0] == index)),
+        .scan_en(scan_en),
+        .gated_clk(pending_clk)
+      );
+
+      always @(posedge pending_clk)
+        pending_entry[index] <= entry;
+    end
+  endgenerate
+
+  wire last_word_clk;
+
+  clock_gate u_gate_last_word (
+    .clk(clk),
+    .enable(read_valid),
+    .scan_en(scan_en),
+    .gated_clk(last_word_clk)
+  );
+
+  always @(posedge last_word_clk)
+    last_word <= read_pos[13:3];
 
   always @(posedge clk) begin
     if (rst | block_done) begin
@@ -583,12 +687,21 @@ module insert (
       chain_wr_valid <= pair_write | flush_write;
   end
 
-  always @(posedge clk) begin
+  wire chain_wr_clk;
+
+  clock_gate u_gate_chain_wr (
+    .clk(clk),
+    .enable(pair_write | flush_write),
+    .scan_en(scan_en),
+    .gated_clk(chain_wr_clk)
+  );
+
+  always @(posedge chain_wr_clk) begin
     if (pair_write) begin
       chain_wr_bank <= read_pos[1:0];
       chain_wr_word <= read_pos[13:3];
       chain_wr_data <= {entry, pending_entry[read_pos[1:0]]};
-    end else if (flush_write) begin
+    end else begin
       chain_wr_bank <= flush_step[1:0];
       chain_wr_word <= last_word;
       chain_wr_data <= {19'd0, pending_entry[flush_step[1:0]]};
