@@ -233,26 +233,67 @@ module walker (
     end
   end
 
-  // Data registers
+  // Pending record
+  wire pending_clk;
+  wire walk_0_clk;
+  wire walk_1_clk;
+  wire candidate_clk;
+
+  clock_gate u_lookahead_gate (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always @(posedge pending_clk) begin
+    pending_pos <= record_pos;
+    pending_candidate <= record_candidate;
+    pending_candidate_valid <= record_candidate_valid;
+    pending_limit <= record_limit;
+    pending_last <= record_last;
+    pending_lookahead <= record_lookahead;
+  end
+
+  // Walk state by tag
+  clock_gate u_gate_walk_0 (
+    .clk(clk),
+    .enable(accept & ~pending_tag),
+    .scan_en(scan_en),
+    .gated_clk(walk_0_clk)
+  );
+
+  clock_gate u_gate_walk_1 (
+    .clk(clk),
+    .enable(accept & pending_tag),
+    .scan_en(scan_en),
+    .gated_clk(walk_1_clk)
+  );
+
+  always @(posedge walk_0_clk) begin
+    check_0 <= record_check;
+    floor_0 <= record_floor;
+  end
+
+  always @(posedge walk_1_clk) begin
+    check_1 <= record_check;
+    floor_1 <= record_floor;
+  end
+
+  // Candidate of the active walk
+  clock_gate u_gate_candidate (
+    .clk(clk),
+    .enable(read_want),
+    .scan_en(scan_en),
+    .gated_clk(candidate_clk)
+  );
+
+  always @(posedge candidate_clk)
+    candidate <= next_candidate;
+
+  // Stage registers, loaded every cycle
   always @(posedge clk) begin
-    if (accept) begin
-      pending_pos <= record_pos;
-      pending_candidate <= record_candidate;
-      pending_candidate_valid <= record_candidate_valid;
-      pending_limit <= record_limit;
-      pending_last <= record_last;
-    end
-    if (accept & ~pending_tag) begin
-      check_0 <= record_check;
-      floor_0 <= record_floor;
-    end
-    if (accept & pending_tag) begin
-      check_1 <= record_check;
-      floor_1 <= record_floor;
-    end
     pending_candidate_ok <= pending_candidate_valid & pending_below & pending_inside;
-    if (read_want)
-      candidate <= next_candidate;
     fetch_tag <= stop_kill ? active_tag : read_tag;
     fetch_last <= read_last;
     test_bare <= fetch_bare;
@@ -269,19 +310,6 @@ module walker (
     cand_end <= token_end;
     cand_pos <= test_candidate;
   end
-
-  // Lookahead of the pending record
-  wire lookahead_clk;
-
-  clock_gate u_lookahead_gate (
-    .clk(clk),
-    .enable(accept),
-    .scan_en(scan_en),
-    .gated_clk(lookahead_clk)
-  );
-
-  always @(posedge lookahead_clk)
-    pending_lookahead <= record_lookahead;
 
   // Start to the back end
   // The start leaves from registers in the cycle after the walk begins. The
