@@ -220,12 +220,28 @@ module window_xbar #(
         end
       end
 
-      always @(posedge clk) begin
-        if (granted_even)
-          held_even_half[8*w +: 8] <= head_even_half[8*w +: 8];
-        if (granted_odd)
-          held_odd_half[8*w +: 8] <= head_pos[14*w+6 +: 8];
-      end
+      wire held_even_clk;
+      wire held_odd_clk;
+
+      clock_gate u_gate_held_even (
+        .clk(clk),
+        .enable(granted_even),
+        .scan_en(scan_en),
+        .gated_clk(held_even_clk)
+      );
+
+      clock_gate u_gate_held_odd (
+        .clk(clk),
+        .enable(granted_odd),
+        .scan_en(scan_en),
+        .gated_clk(held_odd_clk)
+      );
+
+      always @(posedge held_even_clk)
+        held_even_half[8*w +: 8] <= head_even_half[8*w +: 8];
+
+      always @(posedge held_odd_clk)
+        held_odd_half[8*w +: 8] <= head_pos[14*w+6 +: 8];
 
       // Read stage: selects and token
       reg [3:0]  select_even;
