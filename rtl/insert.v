@@ -279,8 +279,8 @@ module insert (
   end
 
   // Row halves and number
-  // A beat load and a shift never meet, because a beat loads only into an empty row.
-  // The shift is still qualified with ~beat_load, so each half keeps its old next state.
+  // A beat loads only into an empty row, so it never meets a shift. The shift still
+  // carries ~beat_load, so that every state, reachable or not, keeps its old next state.
   wire row_shift = look_shift & source_row & ~beat_load;
   wire row_high_clk;
   wire row_low_clk;
