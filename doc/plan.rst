@@ -233,11 +233,11 @@ Reset
 -----
 
 ``rst_n`` passes through a two-stage synchroniser on ``clk``, for both its
-assertion and its release. Every other flop has a synchronous reset derived from
-the synchroniser's output. ``s_axis_tready`` and ``m_valid`` are gated by the same
-registered output, so both handshakes fall just after a clock edge, together with
-the internal reset, and no port takes or offers a transfer while the logic behind
-it is in reset. An earlier form of the plan cleared the synchroniser
+assertion and its release. Every other flop with a reset has a synchronous reset
+derived from the synchroniser's output. ``s_axis_tready`` and ``m_valid`` are gated
+by the same registered output, so both handshakes fall just after a clock edge,
+together with the internal reset, and no port takes or offers a transfer while the
+logic behind it is in reset. An earlier form of the plan cleared the synchroniser
 asynchronously, which let ``rst_n`` reach both ports within a cycle. A fall of
 ``rst_n`` shortly before an edge could then change ``m_valid`` inside the setup
 window of the parser's flops, and no timing check covers that path. Reset clears
@@ -300,16 +300,211 @@ can tell them from the flops that it swaps for scan flops. With ``test_mode`` se
 ``rst_n`` is the internal reset directly. The scan clock domain has no reset of its
 own.
 
-Every flop other than the two synchroniser flops resets synchronously, because the
-kit's scan flops have no asynchronous reset. In ``func`` the only path from
-``rst_n`` ends at the first synchroniser flop. Everything behind it, the two gated
-ports included, is timed against ``clk`` as usual.
+Every flop with a reset, other than the two synchroniser flops, resets
+synchronously, because the kit's scan flops have no asynchronous reset. Data
+registers have no reset. In ``func`` the only path from ``rst_n`` ends at the
+first synchroniser flop. Everything behind it, the two gated ports included, is
+timed against ``clk`` as usual.
 
 Clock gates (``clock_gate``, ICGx1 with its test enable on ``scan_en``) switch data
-registers only: lane data, lookaheads, list entries and row registers. Valid flags,
-counters and state machines stay on the free clock, so that the synchronous reset
-always reaches them. A gated list buffer would otherwise keep its valid flags
-through reset.
+registers only. Every data register group that loads on a common enable has one
+gate for that enable, and its flops have no reset. Valid flags, counters, pointers,
+order matrices and state machines stay on the free clock, so that the synchronous
+reset always reaches them. A gated list buffer would otherwise keep its valid flags
+through reset. A group that loads every cycle stays on the free clock too, since a
+gate would switch nothing there.
+
+.. list-table:: Gated groups (flops per instance)
+   :header-rows: 1
+   :widths: 20 45 25 10
+
+   * - module
+     - group
+     - enable
+     - flops
+   * - ``insert``
+     - intake beat (data, keep, user, last)
+     - intake free or popped
+     - 146
+   * - ``insert``
+     - skid beat
+     - skid empty
+     - 146
+   * - ``insert``
+     - window row, one gate per half
+     - beat into that half, or row shift
+     - 256
+   * - ``insert``
+     - row number
+     - beat into the lower half
+     - 9
+   * - ``insert``
+     - lookahead
+     - lookahead shift
+     - 256
+   * - ``insert``
+     - hash stage one (sum, carry, position)
+     - tap capture
+     - 78
+   * - ``insert``
+     - hash stage two (bucket, check, position)
+     - stage two loads
+     - 31
+   * - ``insert``
+     - head read (bucket, check, position)
+     - head read issued
+     - 31
+   * - ``insert``
+     - start records, one gate per entry
+     - head write to that entry
+     - 160
+   * - ``insert``
+     - pending chain halves, one gate per bank
+     - lower half for that bank
+     - 76
+   * - ``insert``
+     - last chain word
+     - head write
+     - 11
+   * - ``insert``
+     - chain write (bank, word, data)
+     - pair or flush write
+     - 51
+   * - ``walker``
+     - pending record with its lookahead
+     - record taken
+     - 292
+   * - ``walker``
+     - check and floor, one gate per tag
+     - record taken for that tag
+     - 38
+   * - ``walker``
+     - candidate of the active walk
+     - chain read wanted
+     - 14
+   * - ``window_xbar``
+     - even and odd row of each lane
+     - row load
+     - 512
+   * - ``window_xbar``
+     - held even and odd half-row numbers of each lane
+     - row granted
+     - 16
+   * - ``candidate_queue``
+     - ring entries, one gate each, and head
+     - write to that entry, head load
+     - 250
+   * - ``byte_aligner``
+     - aligned bytes
+     - hit token
+     - 256
+   * - ``compare_lane``
+     - walk state, one gate per tag
+     - walk start for that tag
+     - 554
+   * - ``match_list``
+     - entries, one gate each, and longest length (per buffer)
+     - entry written
+     - 166
+   * - ``match_output``
+     - output beat, and its skid beat
+     - beat load, beat push
+     - 256
+
+The row halves are the one group whose enable joins two loads. A beat never loads a
+half while the row shifts, because a beat only enters an empty row, so each half
+takes its beat or its shifted bytes on the same gate.
+
+.. list-table:: Groups on the free clock
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - module
+     - groups
+     - reason
+   * - ``insert``
+     - intake and skid valid flags, ``s_axis_tready``, block state, beat count,
+       settle count and the drained flag
+     - handshake and state, reset
+   * - ``insert``
+     - settings (``cfg_depth``, ``cfg_min_match``, ``cfg_stop_len``,
+       ``cfg_window_log2``)
+     - reset to the defaults that hold until the first configuration packet
+   * - ``insert``
+     - row and lookahead occupancy, tap and start positions, start limit
+     - counters, cleared by reset and at each block's end
+   * - ``insert``
+     - hash, head read and chain write valid flags, record pointers and count,
+       pending chain flags, flush state, chain write progress, head sweep
+     - valid flags, pointers and state, reset
+   * - ``walker``
+     - control flags, tags and depth count
+     - state, reset
+   * - ``walker``
+     - candidate check, fetch and test stages, output token, window mask
+     - load every cycle
+   * - ``chain_arbiter``
+     - ``rotate_order`` and ``served``, and ``served_half``
+     - order and owner are reset, the half loads every cycle
+   * - ``age_matrix``, ``fife_mf``
+     - ``order``, record ``turn``
+     - order matrix and rotation, reset
+   * - ``candidate_queue``
+     - slot pointers, ring count, head and full flags
+     - pointers and flags, reset
+   * - ``byte_aligner``, ``compare_lane``
+     - valid flag, and the token and result fields
+     - the flag is reset, the fields load every cycle
+   * - ``window_xbar``
+     - walk tags, held-row flags, selects, load and valid flags, and the read and
+       row-stage token fields
+     - the flags are reset, the fields load every cycle
+   * - ``match_list``
+     - free, closed and stopped flags, entry count, stop request
+     - state, reset
+   * - ``reset_sync``
+     - both flops
+     - synchroniser
+
+The settings could share a gate whose enable includes the reset, but the rule above
+keeps every register that the reset must reach on the free clock, and 20 flops do
+not justify an exception.
+
+Counts from the synthesized netlist (``make synth``, ``LANES`` at 4) of 219decc,
+before the insert, walker and crossbar groups were gated, and of 5b1040e after. A
+gated flop is one whose clock pin is on a gate's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - 219decc
+     - 5b1040e
+   * - clock gates
+     - 138
+     - 181
+   * - flops on a gated clock
+     - 8,896
+     - 10,563
+   * - flops on the free clock
+     - 2,747
+     - 1,080
+   * - cells
+     - 42,840
+     - 40,905
+   * - area, macros included (um2)
+     - 35,017.0
+     - 34,813.7
+   * - worst slack, ideal clocks (ps)
+     - -98.9
+     - -95.0
+
+The flop count stays at 11,643. The 1,935 cells saved are mostly the load-enable
+muxes of the newly gated groups. Placement of the two netlists (the place stage of
+the layout flow, two threads) gives 37,252 and 37,063 um2 of design area, 38.8% and
+38.6% utilization, and a worst setup slack of +97.0 and +100.2 ps at that stage. The
+routed layout and sign-off were not rerun with the new gates.
 
 Every functional flop is a scan flop on one of eight chains, about 1,250 flops each,
 stitched by location after global placement. One load takes about 12.5 us at
