@@ -1,9 +1,9 @@
 // The match output sends the closed lists in position order as match beats.
 // A one-hot pointer steps through the list buffers (walker 0 tag 0, walker 1 tag 0, ...,
-// then the tag 1 buffers) and waits at each until its list is closed. Entries below the
-// minimum match form a prefix of at most two, which is skipped here, and the rest leave
-// in one or two beats. Beats go through a two-entry buffer whose first entry drives m_data
-// and m_valid, so that m_ready only switches load enables.
+// then the tag 1 buffers), and each list, once closed, is copied into a one-entry stage and
+// its buffer freed. Entries below the minimum match form a prefix of at most two, which is
+// skipped on the stage's copy, and the rest leave in one or two beats through a two-entry
+// buffer whose first entry drives m_data and m_valid, so that m_ready only switches load enables.
 module match_output #(
   parameter LANES = 4
 ) (
@@ -25,29 +25,54 @@ module match_output #(
 
   localparam LISTS = 2 * LANES;
 
-  // Current list
+  // List under the pointer
   reg [LISTS-1:0] current;
-  reg             second_beat;
-  reg             closed;
-  reg [3:0]       count;
-  reg [159:0]     entries;
-  reg [13:0]      pos;
-  reg             last;
+  reg             selected_closed;
+  reg [3:0]       selected_count;
+  reg [159:0]     selected_entries;
+  reg [13:0]      selected_pos;
+  reg             selected_last;
   integer         n;
 
   always @(*) begin
-    closed = 1'b0;
-    count = 4'd0;
-    entries = 160'd0;
-    pos = 14'd0;
-    last = 1'b0;
+    selected_closed = 1'b0;
+    selected_count = 4'd0;
+    selected_entries = 160'd0;
+    selected_pos = 14'd0;
+    selected_last = 1'b0;
     for (n = 0; n < LISTS; n = n + 1) begin
-      closed = closed | (list_closed[n] & current[n]);
-      count = count | (list_count[4*n +: 4] & {4{current[n]}});
-      entries = entries | (list_entries[160*n +: 160] & {160{current[n]}});
-      pos = pos | (list_pos[14*n +: 14] & {14{current[n]}});
-      last = last | (list_last[n] & current[n]);
+      selected_closed = selected_closed | (list_closed[n] & current[n]);
+      selected_count = selected_count | (list_count[4*n +: 4] & {4{current[n]}});
+      selected_entries = selected_entries | (list_entries[160*n +: 160] & {160{current[n]}});
+      selected_pos = selected_pos | (list_pos[14*n +: 14] & {14{current[n]}});
+      selected_last = selected_last | (list_last[n] & current[n]);
     end
+  end
+
+  // List stage
+  // The beats are cut from these registers rather than from the list mux, so that the skip
+  // and the beat logic start from flops beside the output and the spare cells around it.
+  reg         stage_valid;
+  reg         second_beat;
+  reg [3:0]   count;
+  reg [159:0] entries;
+  reg [13:0]  pos;
+  reg         last;
+  wire        load;
+  wire        stage_clk;
+
+  clock_gate u_gate_stage (
+    .clk(clk),
+    .enable(load),
+    .scan_en(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
+    count <= selected_count;
+    entries <= selected_entries;
+    pos <= selected_pos;
+    last <= selected_last;
   end
 
   // Minimum match: skip the short prefix
@@ -103,26 +128,31 @@ module match_output #(
   assign beat = {29'd0, slots, list_end && last, list_end, beat_count, pos};
 
   // Beat handshake
+  // The stage takes the next list in the cycle that its last beat leaves, so that
+  // back-to-back lists still give a beat every cycle.
   reg  main_valid;
   reg  skid_valid;
   wire push;
+  wire stage_done;
   wire main_load;
 
-  assign push = closed && !skid_valid;
+  assign push = stage_valid && !skid_valid;
+  assign stage_done = push && list_end;
   assign main_load = !main_valid || m_ready;
-  assign list_release = current & {LISTS{push && list_end}};
+  assign load = selected_closed && (!stage_valid || stage_done);
+  assign list_release = current & {LISTS{load}};
 
   always @(posedge clk) begin
     if (rst) begin
       current <= {{(LISTS-1){1'b0}}, 1'b1};
+      stage_valid <= 1'b0;
       second_beat <= 1'b0;
-    end else if (push) begin
-      if (list_end) begin
+    end else begin
+      if (load)
         current <= {current[LISTS-2:0], current[LISTS-1]};
-        second_beat <= 1'b0;
-      end else begin
-        second_beat <= 1'b1;
-      end
+      if (push)
+        second_beat <= !list_end;
+      stage_valid <= load || (stage_valid && !stage_done);
     end
   end
 
@@ -163,7 +193,7 @@ module match_output #(
   always @(posedge skid_clk)
     skid_data <= beat;
 
-  assign buffer_empty = !main_valid && !skid_valid;
+  assign buffer_empty = !stage_valid && !main_valid && !skid_valid;
   assign m_valid = main_valid;
   assign m_data = main_data;
 
