@@ -743,6 +743,44 @@ module fife_mf_tb;
   always @(m_valid) check_port_change("m_valid", m_valid);
 
   // ---------------------------------------------------------------------
+  // First-beat latency
+
+  // A block's first match beat may appear on m_valid no sooner than FIRST_BEAT_CYCLES after the
+  // edge that took its first data beat. Position 0 has an empty list, so its one beat is the
+  // block's first, and blocks without bytes give none.
+  localparam int FIRST_BEAT_CYCLES = 47;
+  longint first_take_q [$];
+  bit     block_taken = 0;
+  longint first_beat_min = -1;
+
+  function automatic void check_first_beat();
+    longint latency;
+    if (!rst_n && reset_closed) begin
+      first_take_q.delete();
+      block_taken = 0;
+      return;
+    end
+    if (!reset_acted) return;
+
+    if (s_axis_tvalid && s_axis_tready === 1'b1 && !s_axis_tuser) begin
+      if (!block_taken && (s_axis_tkeep != 0 || !s_axis_tlast)) first_take_q.push_back(cycle);
+      block_taken = !s_axis_tlast;
+    end
+
+    if (m_valid === 1'b1 && !held_valid && m_data[13:0] == 14'd0) begin
+      if (first_take_q.size() == 0) begin
+        fail("a block's first match beat appeared before any of its data beats was taken");
+        return;
+      end
+      latency = cycle - first_take_q.pop_front();
+      if (first_beat_min < 0 || latency < first_beat_min) first_beat_min = latency;
+      if (latency < FIRST_BEAT_CYCLES)
+        fail($sformatf("a block's first match beat appeared %0d cycles after its first data beat, under %0d",
+                       latency, FIRST_BEAT_CYCLES));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
   // Cycle loop
 
   // Inputs change a quarter period after the rising edge and outputs are sampled just before the
@@ -781,6 +819,7 @@ module fife_mf_tb;
   endtask
 
   task automatic sample();
+    check_first_beat();
     if (reset_acted) begin
       if ($isunknown(m_valid)) fail("m_valid is unknown after reset");
       if ($isunknown(s_axis_tready)) fail("s_axis_tready is unknown after reset");
@@ -900,6 +939,7 @@ module fife_mf_tb;
     wait_cycles(400);
     $display("checked %0d output beats of %0d blocks, %0d positions, %0d stream beats",
              out_beats, bench.block_count, bench.position_total, accepted_beats);
+    $display("shortest first-beat latency %0d cycles", first_beat_min);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
