@@ -235,6 +235,18 @@ disabled. The design plan derives 123 MB/s for that stream with four lanes, and 
 to 90 MB/s on mixed data where walks collide on the chain banks (an estimate). A
 byte of input is one position, and MB/s is also positions per microsecond.
 
+Latency
+-------
+
+A block's first match beat is that of position 0, whose list is always empty. It
+appears on ``m_valid`` no sooner than 47 cycles after the edge at which the block's
+first data beat is taken. The testbench checks this bound on every block of every
+run and prints the shortest latency that it saw. The bound of 47 is reached in the
+``edges``, ``golden`` and ``stalls +seed=2`` runs, and the other runs see 47 to 53
+because of gaps in the stream and full pipelines. The output copies each closed list
+into a register stage before it cuts the beats, which adds one cycle to the bound.
+Without that stage the same runs gave 46.
+
 Reset
 -----
 

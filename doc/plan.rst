@@ -145,8 +145,8 @@ Units and pipeline
      - two list buffers per walker, one per walk tag, with the list rule and the stop
    * - match output (``match_output``)
      - 1
-     - lists in position order, minimum-match prefix skipped, beat packing, two-entry
-       output buffer
+     - closed lists in position order into a one-entry list stage, minimum-match
+       prefix skipped on the stage, beat packing, two-entry output buffer
 
 The number of walkers, lanes and queues is the parameter ``LANES``, planned at 4.
 Insert offers one start record at a time: p, c1, check(p), min(32, n - p) and the
@@ -208,6 +208,16 @@ boundary, which lost rate in unit tests of the back end (not kept as a record).
 Results that arrive after their walk's stopping result are dropped, and the list
 closes on the walk's end token.
 
+The output takes the lists in position order. A one-hot pointer selects the next
+list buffer, and once that list is closed it is copied into a one-entry stage (count,
+entries, position and last flag) and the buffer is freed. The minimum-match skip and
+the beat split work on the stage's registers rather than on the OR over the eight
+buffers, so the skip decision starts from flops beside the output. The stage takes
+the next list in the cycle in which its last beat leaves, which keeps one beat a
+cycle for back-to-back lists, and it adds one cycle of latency (the interface
+specification, section Latency). The beats pass through a two-entry buffer whose
+first entry drives ``m_data`` and ``m_valid``.
+
 Block turnover
 --------------
 
@@ -217,7 +227,7 @@ lists. After the block's last head write the head table is swept clear, both mac
 at once in 256 cycles. Walks read no heads, and the sweep overlaps the old block's
 last walks. The next block's first data beat is taken into a row only once the old
 block has fully drained: every start record taken, every walker idle, every list
-buffer free and the output buffer empty, and the sweep done. Its window, head and
+buffer free, the output's list stage and buffer empty, and the sweep done. Its window, head and
 chain writes therefore never meet an old walk. Waiting for the queues and lanes
 alone is not enough. A walk whose current candidates all fail the hash check has
 nothing queued, yet it may still reach a candidate in row 0 that the next block
@@ -306,7 +316,8 @@ kit's scan flops have no asynchronous reset. In ``func`` the only path from
 ports included, is timed against ``clk`` as usual.
 
 Clock gates (``clock_gate``, ICGx1 with its test enable on ``scan_en``) switch data
-registers only: lane data, lookaheads, list entries and row registers. Valid flags,
+registers only: lane data, lookaheads, list entries, row registers and the output's
+list stage and beat buffer. Valid flags,
 counters and state machines stay on the free clock, so that the synchronous reset
 always reaches them. A gated list buffer would otherwise keep its valid flags
 through reset.
@@ -655,12 +666,16 @@ Both changes are written as RTL patches in the first milestone and counted in ce
 on the first base netlist, before the outline is frozen.
 
 The changes made on the routed base (run r06) showed what the cell count did not:
-neither meets the cycle. The far rule's term follows the output's list mux, whose
-distance bits arrive after ``skip_first`` must be ready, and the age matrix was
+neither meets the cycle. The far rule's term followed the output's list mux, whose
+distance bits arrived after ``skip_first`` had to be ready, and the age matrix was
 placed beside banks 2 and 3, 75 um from the arbiters of banks 0 and 1. A base meant
-to take these changes in metal must time each patch's new paths on the placed base:
-place the age matrix between the two pairs of arbiters, and keep a far flag per
-list, written with the list's first entry, so that the output only reads it.
+to take these changes in metal must time each patch's new paths on the placed base,
+and must place the age matrix between the two pairs of arbiters. The output now
+registers the selected list in its stage, which the base's own skip and beat logic
+use, so ``first_length``, ``first_distance``, ``first_listed`` and ``skip_first``
+come from the stage's flops, and the far term starts from flops beside the output's
+spare clusters instead of from the list mux. The far term has not yet been mapped
+and timed on a layout of this base.
 
 Estimates
 ---------
