@@ -145,6 +145,10 @@ the changed layout misses by 558 ps at SS and 78 ps at TT (r06). The patched RTL
 the clock in synthesis only because synthesis could restructure the whole output.
 A base that is to take this change in metal needs the decision earlier, for
 example a kept far flag per list, written with the list's first entry.
+The base RTL now registers the selected list in a one-entry stage ahead of the
+skip, so the kept nets come from that stage's flops beside the output. The figures
+above are those of r06, and the change has not yet been made and timed on a layout
+of the new base.
 
 Layout
 ------

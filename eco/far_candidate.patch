@@ -50,7 +50,7 @@ index 0699cc2..eca4000 100644
      .list_count(list_count),
      .list_entries(list_entries),
 diff --git a/rtl/match_output.v b/rtl/match_output.v
-index 54fba68..56852cc 100644
+index 9751191..55f542c 100644
 --- a/rtl/match_output.v
 +++ b/rtl/match_output.v
 @@ -11,6 +11,7 @@ module match_output #(
@@ -61,7 +61,7 @@ index 54fba68..56852cc 100644
    input  [2*LANES-1:0]        list_closed,
    input  [4*2*LANES-1:0]      list_count,
    input  [160*2*LANES-1:0]    list_entries,
-@@ -71,6 +72,14 @@ module match_output #(
+@@ -96,6 +97,14 @@ module match_output #(
    assign skip_second = (count > 4'd1) && (second_length < {3'd0, cfg_min_match});
    assign listed = {entries[159:20], first_length, first_distance};
  
@@ -76,7 +76,7 @@ index 54fba68..56852cc 100644
    // Beat contents
    wire [3:0] sent;
    wire [3:0] start;
-@@ -79,7 +88,7 @@ module match_output #(
+@@ -104,7 +113,7 @@ module match_output #(
    wire [2:0] beat_count;
  
    assign sent = {1'b0, second_beat, 2'b00};
