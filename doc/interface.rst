@@ -242,10 +242,10 @@ A block's first match beat is that of position 0, whose list is always empty. It
 appears on ``m_valid`` no sooner than 47 cycles after the edge at which the block's
 first data beat is taken. The testbench checks this bound on every block of every
 run and prints the shortest latency that it saw. The bound of 47 is reached in the
-``edges``, ``golden`` and ``stalls +seed=2`` runs, and the other runs see 47 to 53
-because of gaps in the stream and full pipelines. The output copies each closed list
-into a register stage before it cuts the beats, which adds one cycle to the bound.
-Without that stage the same runs gave 46.
+``edges``, ``golden`` and ``stalls +seed=2`` runs, and the other runs see 51 to 53
+at their shortest. The output copies each closed list into a register stage before
+it cuts the beats, which adds one cycle to the bound. Without that stage the same
+runs gave 46.
 
 Reset
 -----
