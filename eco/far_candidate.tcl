@@ -1,117 +1,5 @@
-# Stepping B: far candidate rule on the routed database
-source [file dirname [info script]]/../flow/settings.tcl
-
-read_db $::env(ECO_IN)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set out $::env(ECO_OUT)
-
-# Routing from M2 up only, since every layer through M1 must stay as in the base
-set_routing_layers -signal M2-M7 -clock $clock_layers
-set_global_routing_layer_adjustment M2-M5 $lower_layer_adjustment
-set_global_routing_layer_adjustment M6-M7 $upper_layer_adjustment
-global_route -start_incremental
-
-# Names without escapes, with . as the separator
-proc plain {name} {
-    return [string map [list "\\" "" / .] $name]
-}
-set nets [dict create]
-foreach net [$block getNets] {
-    dict set nets [plain [$net getName]] $net
-}
-set insts [dict create]
-foreach inst [$block getInsts] {
-    dict set insts [plain [$inst getName]] $inst
-}
-proc register {name} {
-    set pattern [string map {[ \\[ ] \\]} $name]
-    foreach key [dict keys $::insts "$pattern\$*"] {
-        return [dict get $::insts $key]
-    }
-    return NULL
-}
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Free spares
-# A spare gate is free while every input sits on its cluster's tie net and
-# its output is open. A spare flop stays on its scan chain, so for it only D
-# must be tied.
-proc take_spare {master x y} {
-    set best NULL
-    set best_distance 0
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] ne $master || ![string match spare_* [$inst getName]]
-            || [dict exists $::used [$inst getName]]} {
-            continue
-        }
-        set free 1
-        if {[string match SDF* $master]} {
-            set net [[$inst findITerm D] getNet]
-            if {$net eq "NULL" || ![string match spare_*_tie* [$net getName]]} {
-                set free 0
-            }
-            set checked {}
-        } else {
-            set checked [$inst getITerms]
-        }
-        foreach iterm $checked {
-            set net [$iterm getNet]
-            if {[$iterm isOutputSignal] && $net ne "NULL"} {
-                set free 0
-            } elseif {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tie* [$net getName]])} {
-                set free 0
-            }
-        }
-        if {!$free} {
-            continue
-        }
-        lassign [centre $inst] sx sy
-        set distance [expr {hypot($sx - $x, $sy - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq "NULL"} {
-        error "no free $master spare"
-    }
-    dict set ::used [$best getName] $master
-    puts [format "eco: %s for %s, %.1f um from its loads" [$best getName] $master [expr {$best_distance / double($::dbu)}]]
-    return $best
-}
-set used [dict create]
-set touched [dict create]
-proc move_pin {iterm net} {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        dict set ::touched [$old getName] $old
-        set old_held [$old isDoNotTouch]
-        $old setDoNotTouch 0
-        $iterm disconnect
-        $old setDoNotTouch $old_held
-    }
-    set net_held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $iterm connect $net
-    $net setDoNotTouch $net_held
-    $inst setDoNotTouch $held
-    dict set ::touched [$net getName] $net
-}
+# Stepping B: far candidate rule
+source [file dirname [info script]]/common.tcl
 
 # Tapped nets
 proc tap {name} {
@@ -179,6 +67,36 @@ proc nearest_copy {net x y} {
     return $best
 }
 
+# A net brought to a place
+# The nearest copy is repeated by spare buffers about every 80 um from its
+# pin nearest the place, so that a long tap keeps its edges within the slew
+# limit.
+proc bring {net x y} {
+    set copy [nearest_copy $net $x $y]
+    set start {}
+    set start_distance -1
+    foreach iterm [$copy getITerms] {
+        lassign [centre [$iterm getInst]] px py
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$start_distance < 0 || $distance < $start_distance} {
+            set start [list $px $py]
+            set start_distance $distance
+        }
+    }
+    lassign $start px py
+    set stages [expr {int($start_distance / double($::dbu) / 80.0)}]
+    for {set i 1} {$i <= $stages} {incr i} {
+        set fraction [expr {$i / double($stages + 1)}]
+        set repeater [take_spare BUFx2_ASAP7_75t_R [expr {$px + ($x - $px) * $fraction}] \
+            [expr {$py + ($y - $py) * $fraction}]]
+        set repeated [odb::dbNet_create $::block eco_far_[$repeater getName]]
+        move_pin [$repeater findITerm A] $copy
+        move_pin [$repeater findITerm Y] $repeated
+        set copy $repeated
+    }
+    return $copy
+}
+
 # New cells
 # Spares are taken nearest to the skip_first gate, so the clusters beside the
 # match output serve first.
@@ -200,35 +118,20 @@ proc gate {master inputs} {
 # Rule flop
 # The spare flop has QN only, so its D takes the rule's next state and QN is
 # low while the rule is on. The flop and its load mux are taken beside the
-# insert's intake_data[32] register, so that cfg_load and that register's QN
-# stay short and only the flop's QN, which changes with a packet alone, runs
-# to the match output.
-lassign [list $x $y] output_x output_y
-lassign [centre [[driver $intake_qn] getInst]] x y
+# match output, so that QN joins the term from close by. The mux's inputs
+# change only with a packet, and the insert's intake_data[32] and cfg_load
+# are brought from the insert, about 330 um away, by repeaters.
 set flop [take_spare SDFHx1_ASAP7_75t_R $x $y]
 lassign [centre $flop] x y
-set flop_qn [[$flop findITerm QN] getNet]
-set local_load [nearest_copy $cfg_load $x $y]
-set local_rst [nearest_copy $rst $x $y]
+set rule_qn [[$flop findITerm QN] getNet]
+set local_load [bring $cfg_load $x $y]
+set local_rst [bring $rst $x $y]
+set local_intake [bring $intake_qn $x $y]
 set load_n [gate INVx1_ASAP7_75t_R [list A $local_load]]
-set hold [gate AO22x1_ASAP7_75t_R [list A1 $local_load A2 $intake_qn B1 $load_n B2 $flop_qn]]
+set hold [gate AO22x1_ASAP7_75t_R [list A1 $local_load A2 $local_intake B1 $load_n B2 $rule_qn]]
 set next [gate NOR2x1_ASAP7_75t_R [list A $local_rst B $hold]]
 move_pin [$flop findITerm D] $next
-
-# Rule wire to the match output
-# The flop's QN runs about 330 um, so four spare buffers repeat it, the first
-# beside the flop and the others a quarter of the way apart.
-set rule_qn $flop_qn
-foreach fraction {0.0 0.25 0.5 0.75} {
-    set bx [expr {$x + ($output_x - $x) * $fraction}]
-    set by [expr {$y + ($output_y - $y) * $fraction}]
-    set repeater [take_spare BUFx2_ASAP7_75t_R $bx $by]
-    set repeated [odb::dbNet_create $block eco_far_rule_[$repeater getName]]
-    move_pin [$repeater findITerm A] $rule_qn
-    move_pin [$repeater findITerm Y] $repeated
-    set rule_qn $repeated
-}
-lassign [list $output_x $output_y] x y
+lassign [centre [$skip_driver getInst]] x y
 
 # Distance above 4,096
 set low [gate NOR4xp25_ASAP7_75t_R [list A $d(0) B $d(1) C $d(2) D $d(3)]]
@@ -259,32 +162,4 @@ foreach iterm $old_loads {
 }
 puts "eco: [llength $old_loads] skip_first loads moved"
 
-# Spare count
-set counts [dict create]
-dict for {name master} $used {
-    dict incr counts $master
-}
-puts "eco: [dict size $used] spare cells used"
-dict for {master count} $counts {
-    puts "eco: $count $master"
-}
-set clusters [dict create]
-foreach name [dict keys $used] {
-    dict incr clusters [lindex [split $name _] 1]
-}
-puts "eco: clusters [dict keys $clusters]"
-puts "eco: [dict size $touched] nets rewired"
-
-# Route the changed nets
-foreach net [dict values $touched] {
-    puts "eco: reroute [$net getName]"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/drc.rpt -verbose 1
-
-write_db $out/$design.odb
-write_def $out/$design.def
-write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $out/$design.v
+finish_change

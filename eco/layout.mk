@@ -6,7 +6,7 @@ ECO_BASE_DB    := $(call stage_db,final)
 # One change
 # $(1) folder under ECO_LAYOUT_DIR, $(2) change script, $(3) database it starts from
 define eco_change
-$(ECO_LAYOUT_DIR)/$(1)/$(TOP).odb: $(3) eco/$(2).tcl $(LAYOUT_COMMON)
+$(ECO_LAYOUT_DIR)/$(1)/$(TOP).odb: $(3) eco/$(2).tcl eco/common.tcl $(LAYOUT_COMMON)
 	@echo "stepping B: $(1)"
 	@rm -rf $(ECO_LAYOUT_DIR)/$(1)
 	@mkdir -p $(ECO_LAYOUT_DIR)/$(1)
@@ -48,6 +48,40 @@ $(eval $(call eco_change,oldest_grant,oldest_grant,$(ECO_BASE_DB)))
 $(eval $(call eco_change,far_candidate,far_candidate,$(ECO_BASE_DB)))
 $(eval $(call eco_change,both,far_candidate,$(ECO_LAYOUT_DIR)/oldest_grant/$(TOP).odb))
 
+# Trials on the placed base
+# Each change is made by its own script on a copy of the base after the
+# clock tree, before routing, and its new paths are timed on placement
+# estimates at the slow corner. The base is meant to take both changes with
+# at least ECO_TRIAL_MARGIN ps of setup slack there.
+ECO_TRIAL_DB     := $(call stage_db,cts)
+ECO_TRIAL_MARGIN ?= 30
+
+define eco_trial
+$(ECO_LAYOUT_DIR)/trial/$(1)/trial.log: $(ECO_TRIAL_DB) eco/$(1).tcl eco/common.tcl $(LAYOUT_COMMON) constraints/fife_mf_func.sdc
+	@echo "stepping B trial: $(1)"
+	@rm -rf $(ECO_LAYOUT_DIR)/trial/$(1)
+	@mkdir -p $(ECO_LAYOUT_DIR)/trial/$(1)
+	cp $(ECO_TRIAL_DB) $(ECO_LAYOUT_DIR)/trial/$(1)/start.odb
+	THREADS=$(THREADS) ECO_TRIAL=1 ECO_SDC=constraints/fife_mf_func.sdc \
+	ECO_IN=$(ECO_LAYOUT_DIR)/trial/$(1)/start.odb ECO_OUT=$(ECO_LAYOUT_DIR)/trial/$(1) \
+	    $(PNR) eco/$(1).tcl > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+	rm $(ECO_LAYOUT_DIR)/trial/$(1)/start.odb
+	mv $$@.new $$@
+
+eco-trial-$(1): $(ECO_LAYOUT_DIR)/trial/$(1)/trial.log
+	@grep -E '^eco: [0-9]|^eco trial: (worst|hold)' $$<
+	@awk '/^eco trial: worst / {found = 1; if ($$$$4 < $(ECO_TRIAL_MARGIN)) bad = 1} \
+	    END {if (!found) {print "eco trial: no slack line"; exit 1} \
+	         if (bad) {print "eco trial: $(1) under $(ECO_TRIAL_MARGIN) ps"; exit 1}}' $$<
+
+.PHONY: eco-trial-$(1)
+endef
+
+$(eval $(call eco_trial,oldest_grant))
+$(eval $(call eco_trial,far_candidate))
+
+eco-trial: eco-trial-oldest_grant eco-trial-far_candidate
+
 eco-layout: $(ECO_LAYOUT_DIR)/both/$(TOP).def
 eco-layout-check: eco-base-xor-oldest_grant eco-base-xor-far_candidate eco-base-xor-both \
     eco-route-check-oldest_grant eco-route-check-far_candidate eco-route-check-both
@@ -64,4 +98,4 @@ eco-signoff-inputs: $(ECO_SIGNOFF_INPUTS)
 eco-signoff: $(ECO_SIGNOFF_INPUTS)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_b
 
-.PHONY: eco-layout eco-layout-check eco-signoff-inputs eco-signoff
+.PHONY: eco-trial eco-layout eco-layout-check eco-signoff-inputs eco-signoff
