@@ -2,11 +2,11 @@
 source [file dirname [info script]]/../flow/settings.tcl
 
 # Limits
-# The chain macros' spread is the 15 ps of the chain loop's budget. The
-# registers are held to the tree builder's skew limit, and every macro must
-# be clocked within the registers' own spread, since it has no offset.
+# The chain macros' spread is the 15 ps of the chain loop's budget. Every
+# macro must be clocked within the registers' own spread, at least a tenth of
+# that spread inside either end, since it has no offset.
 set chain_spread_limit 15.0
-set register_skew_limit $clock_max_skew
+set macro_margin_share 0.1
 
 read_corner_libraries
 read_kit_lefs
@@ -93,10 +93,11 @@ foreach corner {slow fast} {
     verdict [expr {$skew <= $register_skew_limit}] \
         [format "register skew %.1f ps, limit %.1f ps" $skew $register_skew_limit]
 
+    set margin [expr {$macro_margin_share * $skew}]
     foreach pin $macro_pins {
         set at [arrival $pin $corner]
-        verdict [expr {$at >= $low && $at <= $high}] \
-            [format "%s %.1f ps, %+.1f ps from the register mean" [get_full_name $pin] $at [expr {$at - $mean}]]
+        verdict [expr {$at >= $low + $margin && $at <= $high - $margin}] \
+            [format "%s %.1f ps, %+.1f ps from the register mean, window %.1f to %.1f ps" [get_full_name $pin] $at [expr {$at - $mean}] [expr {$low + $margin}] [expr {$high - $margin}]]
     }
 
     lassign [summary [lmap pin $chain_pins {arrival $pin $corner}]] chain_low chain_mean chain_high

@@ -190,6 +190,8 @@ if {[catch {
     verdict "macros inside the L" [expr {[llength $outside] == 0}] "[llength $outside] outside"
 
     # Pin sides
+    # Notch pins end the flow's setback short of the notch's edge.
+    set notch_setback [expr {round($notch_pin_setback * $dbu)}]
     proc expected_side {name} {
         if {[string match s_axis_* $name]} {
             return west
@@ -215,7 +217,7 @@ if {[catch {
                     set side west
                 } elseif {[$box yMin] == $die_bottom} {
                     set side south
-                } elseif {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
+                } elseif {[$box yMax] == $notch_y - $notch_setback && [$box xMin] >= $notch_x} {
                     set side notch
                 }
                 if {[regexp {^M(\d+)$} [[$box getTechLayer] getName] -> level] && $level > $top_signal_layer} {

@@ -395,7 +395,7 @@ gate would switch nothing there.
    * - ``window_xbar``
      - even and odd row of each lane
      - row load
-     - 512
+     - 2,048 (512 a lane)
    * - ``window_xbar``
      - held even and odd half-row numbers of each lane
      - row granted
@@ -420,6 +420,11 @@ gate would switch nothing there.
      - list stage (count, entries, position, last), output beat, skid beat
      - list load, beat load, beat push
      - 436
+
+A list buffer's longest length is gated and has no reset, so it keeps the last
+list's value when the buffer is reused. The list rule reads it only while the
+buffer holds at least one entry, and the first entry of a walk enters on its
+length alone.
 
 The row halves are the one group whose enable joins two loads. A beat never loads a
 half while the row shifts, because a beat only enters an empty row, so each half
@@ -472,6 +477,10 @@ takes its beat or its shifted bytes on the same gate.
    * - ``match_list``
      - free, closed and stopped flags, entry count, stop request
      - state, reset
+   * - ``match_output``
+     - list pointer, list stage valid flag, second-beat flag, output and skid
+       valid flags
+     - state, reset
    * - ``reset_sync``
      - both flops
      - synchroniser
@@ -516,16 +525,22 @@ the layout flow, two threads) gives 37,252 and 37,063 um2 of design area, 38.8% 
 38.6% utilization, and a worst setup slack of +97.0 and +100.2 ps at that stage. The
 routed layout and sign-off were not rerun with the new gates.
 
-Every functional flop is a scan flop on one of eight chains, about 1,250 flops each,
-stitched by location after global placement. One load takes about 12.5 us at
-100 MHz. The two synchroniser flops stay off the chains. In ``func`` the timing
+Every functional flop is a scan flop on one of eight chains, about 1,480 flops each
+with the spare flops, stitched by location after global placement. One load takes
+about 14.8 us at 100 MHz. The two synchroniser flops stay off the chains. In ``func`` the timing
 constraints hold ``test_mode`` and ``scan_en`` at 0, in ``shift`` at 1.
 
 The macros' clock pins are balanced with the registers, with no deliberate offset,
 because an offset set at the slow corner shrinks to about a third at the fast one
 and leaves the macros' short inputs short of hold. Short macro inputs get hold
 repair at the fast corner instead. The spread among the four chain macros must stay
-under 15 ps.
+under 15 ps, and every macro must be clocked inside the registers' spread, a tenth
+of that spread clear of either end, at both corners. Each macro has its own clock
+buffer, whose size and feeding net are picked after the tree is built to bring the
+pin nearest the middle of the spread. The registers' spread (skew) is held under
+40 ps at the slow corner. The tree is built of BUFx8 to BUFx16f, since BUFx4 leaves
+drove the clock gates with 80 ps edges, and those gated branches came out 30 ps
+later after routing than the tree builder had estimated.
 
 Timing budgets
 --------------
@@ -571,7 +586,9 @@ no margin. The loop must stay around the banks.
 
 **Window read.** The window read has its own cycle, from the bank's clock to the
 lane's row registers: 1000 - 30 - 240 (access) - about 30 (register setup) leaves
-700 ps derated, or 667 ps before the derate. Up to 300 um of repeated wire takes
+700 ps derated, or 667 ps before the derate. A bank may be clocked up to 0.9 of the
+registers' spread (36 ps at the 40 ps limit) after a row register, which leaves
+664 ps derated and about 365 ps for the row select below. Up to 300 um of repeated wire takes
 about 250 ps, scaled from the chain loop's route, which leaves about 400 ps for the
 row select. If trial placement puts a bank further than 300 um from its lane, a
 register stage is added at the bank, which adds latency but no throughput loss.
@@ -597,7 +614,8 @@ register stage is added at the bank, which adds latency but no throughput loss.
      - 620 ps from the clock to the pins
    * - ``m_ready``
      - 350 ps input delay
-     - 620 ps for the buffer tree to about 260 load enables
+     - 620 ps for the buffer tree to the output buffer's two clock gates and
+       valid flags, less the gates' earlier clock
    * - every port in ``shift``
      - 2.0 ns against ``scan_clk``
      - 7.97 ns
@@ -740,8 +758,13 @@ Placement follows the data flow:
 
 - The four chain strips stand upright in the north of the west leg, in two mirrored
   pairs whose pin edges face a walker channel of about 25 um (two pairs take
-  131 um of the leg's 165 um). The chain arbiters, the age matrix and the walkers
-  sit in those channels.
+  131 um of the leg's 165 um). The chain arbiters and the walkers sit in those
+  channels. The age matrix, whose order feeds the window crossbar in the base and
+  every chain arbiter in stepping B, is held by a placement region midway between
+  the two channels, just south of the strips. The arbiters are held by regions in
+  the south 40 um of their channels, beside the strips' address pins at the
+  strips' south end, so each pair lies 25 to 35 um across and up to 40 um up from
+  the age matrix.
 - The head macros and insert sit on the west edge, next to the stream pins and south
   of the chain strips.
 - The window banks are spread along the L with their pin edges toward the lanes,
@@ -757,7 +780,11 @@ Placement follows the data flow:
   chain strips cannot lie on both grids at once.
 
 The west edge carries the 148 stream pins, the notch's south edge (165 um) the 130
-match pins, and the south edge the 21 clock, reset and scan pins. The notch carries
+match pins, and the south edge the 21 clock, reset and scan pins. The match pins
+end 96 nm (two M5 pitches) short of the notch's edge. The router treats the
+notch as one wide obstruction, against which M5 wants 72 nm of spacing. With the
+pins' ends on the edge it left 520 markers there that no wire could mend, and
+with a 48 nm setback 260. The notch carries
 no rows, cells or wires. Signal nets are routed on M2 to M7, and M1 holds only the
 cells' own shapes and the M1 ends of the vias that land on their pins. Stepping B
 can then cut or move any base connection without a change to M1, as the
@@ -826,6 +853,9 @@ flops are stitched into the chains.
    * - SDFHx1 (scan flop)
      - 1
      - 0.36
+   * - BUFx6f, walker channel and age matrix clusters only
+     - 3
+     - 0.39
    * - TIEHIx1, TIELOx1
      - 1 each
      - 0.09
@@ -839,37 +869,47 @@ need their own column and the L's edges and halos break the pitch. We plan about
 70 clusters, 208 um2 or 2.2% of the cell area, against the floor of 2%. Both
 figures are checked by script on the placed design.
 
+A change on the chain loop must drive wires of 30 to 40 um within a cycle that the
+loop already fills. The clusters in the walker channels, and two that flank the
+age matrix, therefore also hold three BUFx6f each, 3.36 um2 a cluster against
+2.97 um2 for the others. The spare share is measured against the placed design's
+cell area (floorplan and spare checks).
+
 Stepping B is a metal-only respin with two changes, each a script on the routed base
 database, each using at most 30 spare gates. Every cell, and every layer through M1
 and V0, stays as in the base.
 
 1. **Oldest-position grant.** When walkers meet on a chain bank, the grant goes to
    the walker holding the oldest position instead of the round-robin winner. The
-   arbiters' priority inputs are moved from the per-bank matrices to the age matrix,
-   which sits beside them, and the change is a rewiring and a few spare buffers.
+   arbiters' priority inputs are moved from the per-bank matrices to the age matrix.
+   The base holds the age matrix midway between the two pairs of arbiters, and
+   each of its six order registers drives one strong spare buffer beside it, which
+   drives that bit's priority inverters in all four arbiters.
 2. **Far rule.** With the reserved configuration bit set, a candidate more than
    4 KB away needs 5 equal bytes. Insert already keeps the packet's bit 32 in a
-   register. A spare scan flop loads it with the base's own setting enable, and
-   about 21 spare gates (a 12-bit OR for a distance above 4,096, a length-of-4
-   detect, the join, and an AO22 with an inverter in place of the mux that the kit
-   lacks) make the output skip a list's first entry also when it has length 4 and
-   distance above 4,096. Settings change only when the pipeline is empty, so one
-   flop is enough.
+   register. A spare scan flop beside the match output loads it with the base's
+   own setting enable, both brought from the insert by spare repeaters, through an
+   AO22 with an inverter in place of the mux that the kit lacks and a NOR2 that
+   clears it with the internal reset. Seven more spare gates (three NOR4 and a
+   NAND3 for the distance test ``d[13] | (d[12] & |d[11:0])``, a length-of-4
+   detect in two gates, and the AO22 join) make the output skip a list's first
+   entry also when it has length 4 and distance above 4,096. With the repeaters
+   that is about 18 cells, against the 30 allowed. The term starts from the output's list stage, whose
+   flops the base's own minimum-match skip reads. Settings change only when the
+   pipeline is empty, so one flop is enough.
 
 Both changes are written as RTL patches in the first milestone and counted in cells
 on the first base netlist, before the outline is frozen.
 
-The changes made on the routed base (run r06) showed what the cell count did not:
-neither meets the cycle. The far rule's term followed the output's list mux, whose
+The changes made on the routed base of run r06 showed what the cell count did not:
+neither met the cycle. The far rule's term followed the output's list mux, whose
 distance bits arrived after ``skip_first`` had to be ready, and the age matrix was
-placed beside banks 2 and 3, 75 um from the arbiters of banks 0 and 1. A base meant
-to take these changes in metal must time each patch's new paths on the placed base,
-and must place the age matrix between the two pairs of arbiters. The output now
-registers the selected list in its stage, which the base's own skip and beat logic
-use, so ``first_length``, ``first_distance``, ``first_listed`` and ``skip_first``
-come from the stage's flops, and the far term starts from flops beside the output's
-spare clusters instead of from the list mux. The far term has not yet been mapped
-and timed on a layout of this base.
+placed beside banks 2 and 3, 75 um from the arbiters of banks 0 and 1. The base
+now registers the selected list in the output's stage and holds the age matrix
+between the arbiter pairs, as above. Each change is also tried on the placed base
+with its clock tree, before routing, by the same script that makes it on the
+routed base (``make eco-trial``), and the base is accepted only when every new
+path keeps at least 30 ps of setup slack at the slow corner in that trial.
 
 Estimates
 ---------

@@ -65,16 +65,11 @@ puts "clock tree: clock mux inverter at [$inverter_inst getLocation], gate at [$
 # SRAM clock pins back onto the register tree
 # Hung straight on a leaf, a macro's 25 fF pin slowed that leaf and landed
 # up to 90 ps after the registers. Each macro gets a buffer of its own beside
-# its clock pin instead, fed from the tree net near it that brings the pin
-# closest to the registers' mean arrival at both corners.
-proc rise_arrival {pin corner} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising clk arrival at [get_full_name $pin] in $corner"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
+# its clock pin instead. Its size and the tree net that feeds it are picked so
+# that the pin lands nearest the middle of the registers' spread, judged by
+# the larger miss of the two corners, each as a share of that corner's
+# spread, because the fast corner's spread is the narrower. The middle of the
+# spread, rather than the mean, leaves the most room on either side.
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
@@ -85,37 +80,19 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         lappend register_pins $pin
     }
 }
-set sample {}
-for {set i 0} {$i < [llength $register_pins]} {incr i 10} {
-    lappend sample [lindex $register_pins $i]
-}
-set register_mean [dict create]
+set register_middle [dict create]
+set register_spread [dict create]
 foreach corner {slow fast} {
-    set total 0.0
-    foreach pin $sample {
-        set total [expr {$total + [rise_arrival $pin $corner]}]
-    }
-    dict set register_mean $corner [expr {$total / [llength $sample]}]
+    set arrivals [lsort -real [lmap pin $register_pins {rise_arrival $pin $corner}]]
+    dict set register_middle $corner [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+    dict set register_spread $corner [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
 }
-puts [format "clock tree: register mean arrival %.1f ps slow, %.1f ps fast" \
-    [dict get $register_mean slow] [dict get $register_mean fast]]
+puts [format "clock tree: register spread %.1f ps slow, %.1f ps fast, middle at %.1f and %.1f ps" \
+    [dict get $register_spread slow] [dict get $register_spread fast] \
+    [dict get $register_middle slow] [dict get $register_middle fast]]
 
-# Only nets of the free tree can feed a macro. The tree names its nets
-# after their root, and each candidate is traced back through buffers to the
-# root that the macros were taken off, so that no macro lands behind a gate.
-proc on_free_tree {net root} {
-    for {set depth 0} {$depth < 40} {incr depth} {
-        if {[$net getName] eq $root} {
-            return 1
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 0
-}
+# Only nets of the free tree can feed a macro, so that no macro lands
+# behind a gate (on_free_tree in the settings).
 set clock_root [lindex $macro_clock_pins 0 1]
 set tree_nets {}
 foreach net [$block getNets] {
@@ -127,8 +104,18 @@ puts "clock tree: [llength $tree_nets] nets of the free tree under $clock_root"
 if {[llength $tree_nets] == 0} {
     error "no nets of the free clock tree found"
 }
+proc macro_miss {pin} {
+    global register_middle register_spread
+    set miss 0.0
+    foreach corner {slow fast} {
+        set share [expr {abs([rise_arrival $pin $corner] - [dict get $register_middle $corner]) \
+            / [dict get $register_spread $corner]}]
+        set miss [expr {max($miss, $share)}]
+    }
+    return $miss
+}
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $clock_macro_buffer]
+set macro_buffers {}
 foreach entry $macro_clock_pins {
     set pin [lindex $entry 0]
     set macro [$pin getInst]
@@ -137,7 +124,8 @@ foreach entry $macro_clock_pins {
     set side [expr {$px - [$box xMin] < [$box xMax] - $px ? -1 : 1}]
     set bx [expr {$side < 0 ? [$box xMin] - round(3 * $dbu) : [$box xMax] + round(3 * $dbu)}]
 
-    set buffer [odb::dbInst_create $block $buffer_master [$macro getName]_clock_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_macro_buffers 0]] \
+        [$macro getName]_clock_buffer]
     $buffer setLocation $bx $py
     $buffer setPlacementStatus PLACED
     set macro_net [odb::dbNet_create $block [$macro getName]_clock]
@@ -155,25 +143,69 @@ foreach entry $macro_clock_pins {
         }
         lappend candidates [list $nearest $net]
     }
-    set best {}
-    set best_error 1e9
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 29] {
-        set net [lindex $candidate 1]
-        [$buffer findITerm A] connect $net
-        estimate_parasitics -placement
-        set error 0.0
-        foreach corner {slow fast} {
-            set error [expr {$error + abs([rise_arrival [get_pins [$macro getName]/clk] $corner] - [dict get $register_mean $corner])}]
+    set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$clock_macro_candidates - 1}]]
+    lappend macro_buffers [list $macro $buffer [lmap candidate $candidates {lindex $candidate 1}]]
+}
+
+# Two passes, because an SRAM picked early is slowed by the SRAMs that
+# join its net later. In the second pass every other buffer is in place.
+# A buffer's input and wire also slow the net it taps, and with it every
+# register below that net, so a tap that delays the net's own loads counts
+# as a miss too. Without that, three SRAMs on one leaf put 40 registers
+# 25 ps behind the rest.
+proc load_delay {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isClocked]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            return [list [rise_arrival $pin slow] [rise_arrival $pin fast] $pin]
         }
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
-        }
-        [$buffer findITerm A] disconnect
     }
-    [$buffer findITerm A] connect $best
-    puts [format "clock tree: %s/clk fed from %s, %.1f ps from the register mean over both corners" \
-        [$macro getName] [$best getName] $best_error]
+    return {}
+}
+proc pick_feed {macro buffer candidates} {
+    global clock_macro_buffers register_spread
+    set best {}
+    set best_miss 1e9
+    set macro_pin [get_pins [$macro getName]/clk]
+    estimate_parasitics -placement
+    set before [dict create]
+    foreach net $candidates {
+        dict set before [$net getName] [load_delay $net]
+    }
+    foreach master $clock_macro_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        foreach net $candidates {
+            [$buffer findITerm A] connect $net
+            estimate_parasitics -placement
+            set miss [macro_miss $macro_pin]
+            set probe [dict get $before [$net getName]]
+            if {[llength $probe] == 3} {
+                lassign $probe slow fast pin
+                set miss [expr {max($miss, 2.0 * ([rise_arrival $pin slow] - $slow) / [dict get $register_spread slow], \
+                    2.0 * ([rise_arrival $pin fast] - $fast) / [dict get $register_spread fast])}]
+            }
+            if {$miss < $best_miss} {
+                set best [list $master $net]
+                set best_miss $miss
+            }
+            [$buffer findITerm A] disconnect
+        }
+    }
+    lassign $best master net
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    [$buffer findITerm A] connect $net
+    return [list $master [$net getName] $best_miss]
+}
+foreach pass {1 2} {
+    foreach entry $macro_buffers {
+        lassign $entry macro buffer candidates
+        if {$pass == 2} {
+            [$buffer findITerm A] disconnect
+        }
+        lassign [pick_feed $macro $buffer $candidates] master net miss
+        puts [format "clock tree: pass %d, %s/clk fed by %s from %s, %.0f%% of the spread from its middle" \
+            $pass [$macro getName] $master $net [expr {100 * $miss}]]
+    }
 }
 estimate_parasitics -placement
 

@@ -44,10 +44,39 @@ if {$held == 0} {
     error "no chain arbiter registers found by name"
 }
 
+# Age matrix
+# Its order registers feed the window crossbar in the base and all four
+# arbiters in stepping B, so they are held midway between the two walker
+# channels, just south of the strips. Beside channel B, as the placer left
+# them, banks 0 and 1 lay 75 um away and stepping B's grant missed setup.
+set channel_centres {}
+foreach {west east} $strips {
+    lappend channel_centres [expr {([lindex $west 2] + [lindex $east 0]) / 2}]
+}
+set age_x [expr {([lindex $channel_centres 0] + [lindex $channel_centres end]) / 2}]
+set age_top [expr {[lindex [lindex $strips 0] 1] - $halo}]
+set age_region [odb::dbRegion_create $block age_matrix]
+odb::dbBox_create $age_region [expr {$age_x - round(6 * $dbu)}] [expr {$age_top - round(10 * $dbu)}] \
+    [expr {$age_x + round(6 * $dbu)}] $age_top
+$age_region setRegionType INCLUSIVE
+set age_group [odb::dbGroup_create $age_region age_matrix]
+set held 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_age_matrix[./]} [$inst getName]]} {
+        $age_group addInst $inst
+        incr held
+    }
+}
+puts [format "age matrix: %d registers held at x %.1f um, below y %.1f um" $held \
+    [expr {$age_x / double($dbu)}] [expr {$age_top / double($dbu)}]]
+if {$held == 0} {
+    error "no age matrix registers found by name"
+}
+
 # Respin nets
 # Stepping B reconnects these kept nets in metal. Repair must neither buffer
 # nor rename them, so they are marked before the first repair.
-set respin_pattern {(u_chain_arbiter[./]grant_priority|u_match_output[./](first_length|first_distance|first_listed|skip_first))}
+set respin_pattern {(u_chain_arbiter[./]grant_priority|u_match_output[./](first_length|first_distance|first_listed|skip_first)|^cfg_load$)}
 set respin_nets 0
 foreach net [$block getNets] {
     if {[regexp $respin_pattern [$net getName]]} {
@@ -56,11 +85,35 @@ foreach net [$block getNets] {
     }
 }
 puts "respin nets: $respin_nets held from repair"
-if {$respin_nets != 46} {
-    error "expected 46 respin nets (24 grant priorities, 22 in the match output), found $respin_nets"
+if {$respin_nets != 47} {
+    error "expected 47 respin nets (24 grant priorities, 22 in the match output, cfg_load), found $respin_nets"
 }
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Age matrix outputs
+# Each order register's QN drives the crossbar's ranking logic, 15 fF of
+# wire to the south, which left QN with a 120 ps edge. A buffer beside the
+# register takes those loads, and the short net between them is held from
+# repair, so that the register's own output stays fast for any later load.
+set age_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_age_matrix[./]order} [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    lassign [$output getAvgXY] found x y
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $age_order_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name age_order_buffer -net_name age_order]
+    $net setDoNotTouch 1
+    incr age_buffers
+}
+puts "age matrix: $age_buffers order outputs buffered"
+if {$age_buffers != 6} {
+    error "expected 6 age matrix order registers, buffered $age_buffers"
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

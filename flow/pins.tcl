@@ -39,9 +39,10 @@ set east_bank_box [macro_box fakeram7_64x256 {gen_bank\\?\[4\\?\]}]
 # Pins on the notch's south edge
 # The edge lies inside the die's bounding box, where place_pin's
 # -force_to_die_boundary would take the pin to the outer edge. The pin is
-# therefore put on the nearest vertical track with its top edge on the notch.
+# therefore put on the nearest vertical track with its top edge just short of
+# the notch.
 proc place_notch_pin {port layer location} {
-    global block dbu
+    global block dbu notch_pin_setback
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set grid [$block findTrackGrid $tech_layer]
     set origin [lindex [$grid getGridPatternX 0] 0]
@@ -50,7 +51,7 @@ proc place_notch_pin {port layer location} {
     set width [$tech_layer getWidth]
     set length [expr {max(2 * $width, int(ceil([$tech_layer getArea] / double($width))))}]
     set length [expr {$length + $length % 2}]
-    set top [expr {round([lindex $location 1] * $dbu)}]
+    set top [expr {round(([lindex $location 1] - $notch_pin_setback) * $dbu)}]
     set y [expr {($top - $length / 2) / double($dbu)}]
     place_pin -pin_name $port -layer $layer -location [list [expr {$x / double($dbu)}] $y] \
         -pin_size [list [expr {$width / double($dbu)}] [expr {$length / double($dbu)}]]

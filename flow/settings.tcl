@@ -86,6 +86,11 @@ set window_pin_channel 12.0
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# The router counts the notch as one wide obstruction, and an M5 pin whose
+# end touches it breaks the end-of-line spacing, a marker that no wire mends.
+# Wide metal on M5 wants 72 nm, so notch pins stop two M5 pitches short of
+# the edge.
+set notch_pin_setback 0.096
 
 # Power
 set tap_master TAPCELL_ASAP7_75t_R
@@ -98,6 +103,7 @@ set mesh_width 1.6
 
 # Placement
 set place_density 0.55
+set age_order_buffer BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFLQ* DHL* DLL* SDFL* ICG* DFFASRHQN*}
 set setup_margin 0.0
 
@@ -119,11 +125,45 @@ set port_buffer BUFx4_ASAP7_75t_R
 # leak several times more on the busiest nets and eat into the SLVT share.
 set clock_estimate_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# The skew limit holds the builder's own reserve for routing, about 47 ps
-# here, so a tighter figure is not a target it can meet.
-set clock_max_skew 60
-set clock_macro_buffer BUFx8_ASAP7_75t_L
+# BUFx4 is left out: its leaves drove the clock gates with 80 ps edges,
+# and the gated branches then came 30 ps later after routing than the tree
+# builder had estimated. Without it, and with the builder's limit at 30 ps
+# (of which it keeps most back for routing), routed register skew fell from
+# 57 to 38 ps at the slow corner.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+# The clock check holds routed register skew to this
+set register_skew_limit 40
+
+# Rising clock arrival at a pin, midway between early and late
+proc rise_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk arrival at [get_full_name $pin] in $corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Nets of the free tree
+# The tree names its nets after their root, and a net is traced back through
+# buffers to the root that the macros were taken off.
+proc on_free_tree {net root} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[$net getName] eq $root} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+# Each SRAM's own clock buffer is picked among these sizes and the nearest
+# nets of the free tree.
+set clock_macro_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_macro_candidates 16
 set cts_hold_margin 0
 set hold_buffer BUFx2_ASAP7_75t_R
 

@@ -14,6 +14,7 @@ set gate_set {
     NAND2x1_ASAP7_75t_R NAND3x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR4xp25_ASAP7_75t_R
     AOI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 }
+set strong_set {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set flop_master $scan_master
 set tie_master TIELOx1_ASAP7_75t_R
 proc master_area {name} {
@@ -111,6 +112,20 @@ foreach {west east} $strips {
 }
 puts "spares: [llength $centres] clusters in the walker channels"
 
+# Age matrix
+# Two clusters flank the age matrix's region, so that a change on the chain
+# loop finds strong buffers at both the arbiters and the age matrix. These
+# and the channel clusters hold the strong set besides the gate sets.
+set age_region [$block findRegion age_matrix]
+if {$age_region eq "NULL"} {
+    error "no age matrix region"
+}
+set age_box [lindex [$age_region getBoundaries] 0]
+set age_y [expr {([$age_box yMin] + [$age_box yMax]) / 2.0 / $dbu}]
+add_centre [expr {[$age_box xMin] / double($dbu) - 3.0}] $age_y
+add_centre [expr {[$age_box xMax] / double($dbu) + 3.0}] $age_y
+set strong_clusters [llength $centres]
+
 # Other regions
 # Each further cluster goes where it covers most of the points still
 # uncovered, which fills the legs and the short channels region by region.
@@ -179,15 +194,20 @@ set clock_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decrea
 puts "spares: flops clocked by [$clock_net getName]"
 set scan_enable [$block findNet scan_en]
 proc make_cluster {cluster x y} {
-    global block db dbu tie_master gate_set sets flop_master clock_net scan_enable
+    global block db dbu tie_master gate_set strong_set strong_clusters sets flop_master clock_net scan_enable
     set prefix [format "spare_%03d" $cluster]
     set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${prefix}_tie]
     set tie_net [odb::dbNet_create $block ${prefix}_tie]
     [$tie findITerm L] connect $tie_net
     set members [list $tie]
-    for {set s 0} {$s < $sets} {incr s} {
+    set cluster_sets [lrepeat $sets $gate_set]
+    if {$cluster < $strong_clusters} {
+        lappend cluster_sets $strong_set
+    }
+    set s 0
+    foreach cluster_set $cluster_sets {
         set gate 0
-        foreach name $gate_set {
+        foreach name $cluster_set {
             set inst [odb::dbInst_create $block [$db findMaster $name] ${prefix}_${s}_[incr gate]]
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
@@ -196,6 +216,7 @@ proc make_cluster {cluster x y} {
             }
             lappend members $inst
         }
+        incr s
     }
     set flop [odb::dbInst_create $block [$db findMaster $flop_master] ${prefix}_flop]
     [$flop findITerm CLK] connect $clock_net
