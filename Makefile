@@ -60,12 +60,13 @@ SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/fife_mf.toml
 SIGNOFF_OUT    := build/signoff
 
-# Tool rules, the layout stages, then the simulation checks of the netlists
-# and the checks of the routed layout
+# Tool rules, the layout stages and hand-off views, then the simulation
+# checks of the netlists and the checks of the routed layout and its views
 include tools/tools.mk
 include flow/layout.mk
 include eco/eco.mk
 include eco/layout.mk
+include flow/handoff.mk
 include tools/checks.mk
 include checks/checks.mk
 
@@ -102,59 +103,6 @@ signoff: $(FINAL_GDS)
 	done; \
 	exit $$failed
 
-# Hand-off views
-# The timing views and parasitics are written in one session a corner, from
-# the functional SDC without its set_driving_cell lines (see flow/handoff.tcl).
-HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_DB      ?= $(call stage_db,final)
-HANDOFF_GDS     ?= $(FINAL_GDS)
-HANDOFF_NETLIST ?= $(FINAL_NETLIST)
-HANDOFF_SDCS    := constraints/fife_mf_func.sdc constraints/fife_mf_shift.sdc
-HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/work/timing_model.sdc
-HANDOFF_VIEWS   = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef .slow.lib .fast.lib .slow.spef .fast.spef) \
-    $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_SDCS)))
-
-handoff: $(HANDOFF_VIEWS)
-	@ls -l $(HANDOFF_VIEWS)
-
-$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_NETLIST)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(HANDOFF_DB) flow/handoff_sdc.tcl $(LAYOUT_COMMON)
-	@mkdir -p $(HANDOFF_DIR)/work
-	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$< HANDOFF_OUT=$@ \
-	    $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/work/$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/work/$*.log; exit 1; }
-
-# The abstract, its blockages cut to the L so that the notch stays free
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/work/$(TOP).box.lef $(FINAL_DEF) flow/lef_outline.py
-	$(PYTHON_EXE) flow/lef_outline.py --def $(FINAL_DEF) --lef $< --out $@
-
-$(HANDOFF_MODEL_SDC): constraints/fife_mf_func.sdc
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
-	! grep -q set_driving_cell $@
-
-# One corner
-# $(1) corner, $(2) abstract written in the same session (slow only)
-define handoff_corner
-$(HANDOFF_DIR)/$(TOP).$(1).lib $(HANDOFF_DIR)/$(TOP).$(1).spef $(2) &: $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) \
-        flow/handoff.tcl $(LAYOUT_COMMON)
-	@echo "hand-off: $(1) corner"
-	THREADS=$(THREADS) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_CORNER=$(1) \
-	HANDOFF_LEF=$(2) HANDOFF_OUT=$(HANDOFF_DIR) \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/work/$(1).log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/work/$(1).log; exit 1; }
-endef
-
-$(eval $(call handoff_corner,slow,$(HANDOFF_DIR)/work/$(TOP).box.lef))
-$(eval $(call handoff_corner,fast,))
-
 # Continuous integration
 # Each step runs in its own make, so that one failure still lets the rest
 # report. CI_STEPS may be narrowed on the command line.
@@ -184,4 +132,4 @@ clean:
 
 FORCE:
 
-.PHONY: handoff doc-picture tool-check synth sim equiv signoff-bench signoff-early-synth signoff-lock signoff-validate ci clean FORCE
+.PHONY: doc-picture tool-check synth sim equiv signoff-bench signoff-early-synth signoff-lock signoff-validate ci clean FORCE

@@ -17,9 +17,10 @@ $(ECO_LAYOUT_DIR)/$(1)/$(TOP).odb: $(3) eco/$(2).tcl $(LAYOUT_COMMON)
 	rm $(ECO_LAYOUT_DIR)/$(1)/start.odb
 	@grep -E '^eco: [0-9]' $(ECO_LAYOUT_DIR)/$(1)/$(2).log
 
-# The change's script writes the DEF with the database. The recipe makes make
-# look at the DEF again, so that the GDS below is merged anew after a change.
-$(ECO_LAYOUT_DIR)/$(1)/$(TOP).def: $(ECO_LAYOUT_DIR)/$(1)/$(TOP).odb
+# The change's script writes the DEF and the netlist with the database. The
+# recipe makes make look at them again, so that the GDS below is merged anew
+# after a change.
+$(ECO_LAYOUT_DIR)/$(1)/$(TOP).def $(ECO_LAYOUT_DIR)/$(1)/$(TOP).v: $(ECO_LAYOUT_DIR)/$(1)/$(TOP).odb
 	@test -f $$@
 
 $(ECO_LAYOUT_DIR)/$(1)/$(TOP).gds: $(ECO_LAYOUT_DIR)/$(1)/$(TOP).def flow/merge_gds.py

@@ -4,7 +4,9 @@
 The abstract writer blocks each layer over the whole bounding box, notch
 included, so the parser could not be placed or routed in the notch. Every
 blockage rectangle that covers the whole box is replaced by the rectangles of
-the die polygon that the DEF gives. Any other blockage is kept as written.
+the die polygon that the DEF gives, and any other blockage is clipped to them.
+Coordinates are written on the DEF's grid, so the rectangles meet the DEF's
+die edges exactly.
 """
 
 import argparse
@@ -28,7 +30,7 @@ def die_polygon(def_path):
         sys.exit("lef outline: no UNITS or DIEAREA in " + def_path)
     if len(points) < 4:
         sys.exit("lef outline: DIEAREA is not a polygon")
-    return [(x / units, y / units) for x, y in points]
+    return units, points
 
 
 def rectangles(polygon):
@@ -61,6 +63,12 @@ def rectangles(polygon):
     return merged
 
 
+def clip(rect, piece):
+    left, bottom = max(rect[0], piece[0]), max(rect[1], piece[1])
+    right, top = min(rect[2], piece[2]), min(rect[3], piece[3])
+    return (left, bottom, right, top) if left < right and bottom < top else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -68,13 +76,22 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    polygon = die_polygon(args.def_path)
+    units, polygon = die_polygon(args.def_path)
     xs = [x for x, _ in polygon]
     ys = [y for _, y in polygon]
     box = (min(xs), min(ys), max(xs), max(ys))
     pieces = rectangles(polygon)
+    digits = len(str(units))
+
+    def micron(value):
+        text = f"{value / units:.{digits}f}"
+        return text.rstrip("0").rstrip(".") if "." in text else text
+
+    def rect_line(indent, rect):
+        return f"{indent}RECT {' '.join(micron(value) for value in rect)} ;\n"
 
     replaced = 0
+    clipped = 0
     in_obs = False
     lines = []
     with open(args.lef) as handle:
@@ -86,19 +103,26 @@ def main():
                 in_obs = False
             match = re.match(r"(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
             if in_obs and match:
-                values = tuple(float(value) for value in match.group(2, 3, 4, 5))
-                if all(abs(a - b) < 1e-3 for a, b in zip(values, box)):
-                    for left, bottom, right, top in pieces:
-                        lines.append(f"{match.group(1)}RECT {left:g} {bottom:g} {right:g} {top:g} ;\n")
+                values = tuple(round(float(value) * units) for value in match.group(2, 3, 4, 5))
+                if values == box:
+                    lines.extend(rect_line(match.group(1), piece) for piece in pieces)
                     replaced += 1
                     continue
+                parts = [clip(values, piece) for piece in pieces]
+                parts = [part for part in parts if part]
+                if parts != [values]:
+                    lines.extend(rect_line(match.group(1), part) for part in parts)
+                    clipped += 1
+                    continue
+            elif in_obs and stripped.split()[:1] in (["POLYGON"], ["PATH"], ["VIA"]):
+                sys.exit(f"lef outline: {stripped.split()[0]} blockages are not handled")
             lines.append(line)
 
     if replaced == 0:
         sys.exit("lef outline: no blockage covers the whole box, nothing to cut")
     with open(args.out, "w") as handle:
         handle.writelines(lines)
-    print(f"lef outline: {replaced} blockages cut to {len(pieces)} rectangles of the die")
+    print(f"lef outline: {replaced} blockages cut to {len(pieces)} rectangles of the die, {clipped} clipped")
 
 
 if __name__ == "__main__":
