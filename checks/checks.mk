@@ -11,3 +11,49 @@ route-check: $(ROUTE_DEF) checks/route_layers.py
 	$(call route_check,$(ROUTE_DEF))
 
 .PHONY: route-check
+
+# Hand-off read-back
+# The abstract against the DEF, the abstract and each corner's timing model
+# linked in a small parent, and the netlist with each corner's parasitics and
+# each mode's constraints in the timer. HANDOFF_CHECK_DIR may name a copy of
+# the views, which is read as it stands.
+HANDOFF_CHECK_DIR     ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_TIMEOUT ?= 900
+HANDOFF_CHECK_LOGS     = $(HANDOFF_CHECK_DIR)/check
+HANDOFF_CHECK_RUN      = THREADS=$(THREADS) timeout $(HANDOFF_CHECK_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+
+# One read-back run
+# $(1) log name, $(2) command, $(3) prefix of its report lines. It passes on
+# exit 0 with a PASS line, so a crash or a time-out fails it.
+define handoff_check_run
+	@status=0; $(2) > $(HANDOFF_CHECK_LOGS)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^$(3)' $(HANDOFF_CHECK_LOGS)/$(1).log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(3) PASS' $(HANDOFF_CHECK_LOGS)/$(1).log; then \
+	    echo "$(1): FAIL (exit $$status, $(HANDOFF_CHECK_LOGS)/$(1).log)"; exit 1; \
+	fi
+
+endef
+
+handoff-check: handoff-check-abstract handoff-check-macro handoff-check-timing
+
+handoff-check-abstract: $(HANDOFF_CHECK_DIR)/$(TOP).lef $(HANDOFF_DEF) checks/abstract_check.py
+	@mkdir -p $(HANDOFF_CHECK_LOGS)
+	$(call handoff_check_run,abstract,$(PYTHON_EXE) checks/abstract_check.py --def $(HANDOFF_DEF) \
+	    --lef $(HANDOFF_CHECK_DIR)/$(TOP).lef --tech $(firstword $(KIT_LEFS)),abstract check:)
+
+handoff-check-macro: $(addprefix $(HANDOFF_CHECK_DIR)/$(TOP),.lef .slow.lib .fast.lib) \
+        checks/handoff_macro.tcl checks/handoff_top.v $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF_CHECK_LOGS)
+	$(foreach corner,slow fast,$(call handoff_check_run,macro_$(corner), \
+	    CHECK_CORNER=$(corner) CHECK_LEF=$(HANDOFF_CHECK_DIR)/$(TOP).lef \
+	    CHECK_LIB=$(HANDOFF_CHECK_DIR)/$(TOP).$(corner).lib $(HANDOFF_CHECK_RUN) checks/handoff_macro.tcl,handoff macro:))
+
+handoff-check-timing: $(addprefix $(HANDOFF_CHECK_DIR)/,$(TOP).v $(TOP).slow.spef $(TOP).fast.spef $(notdir $(HANDOFF_SDCS))) \
+        checks/handoff_timing.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF_CHECK_LOGS)
+	$(foreach corner,slow fast,$(foreach mode,func shift,$(call handoff_check_run,timing_$(corner)_$(mode), \
+	    CHECK_CORNER=$(corner) CHECK_MODE=$(mode) CHECK_NETLIST=$(HANDOFF_CHECK_DIR)/$(TOP).v \
+	    CHECK_SPEF=$(HANDOFF_CHECK_DIR)/$(TOP).$(corner).spef CHECK_SDC=$(HANDOFF_CHECK_DIR)/$(TOP)_$(mode).sdc \
+	    $(HANDOFF_CHECK_RUN) checks/handoff_timing.tcl,handoff timing:)))
+
+.PHONY: handoff-check handoff-check-abstract handoff-check-macro handoff-check-timing
