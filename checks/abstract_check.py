@@ -271,6 +271,7 @@ def bus_ranges(names):
 
 
 def pin_table(units, die, pins):
+    """Signal ports grouped by bus, with their edge, layer, span and shape."""
     edges = die_edge_names(die)
     groups = defaultdict(list)
     for name, pin in pins.items():
@@ -279,17 +280,19 @@ def pin_table(units, die, pins):
         places = {(edge_of(shape, edges), shape[0]) for shape in pin["shapes"]}
         if len(places) != 1 or None in next(iter(places)):
             raise FormatError(f"pin {name} is not on one die edge")
-        groups[next(iter(places))].append((name, pin))
+        edge, layer = next(iter(places))
+        bus = re.sub(r"\[\d+\]$", "", name)
+        groups[(edge, layer, bus)].append((name, pin))
     rows = []
-    for (edge, layer), members in sorted(groups.items()):
+    for (edge, layer, bus), members in groups.items():
         along = 0 if edge in ("south", "north", "notch south") else 1
-        positions = [(shape[1 + along] + shape[3 + along]) / 2 for _, pin in members for shape in pin["shapes"]]
-        depth = {shape[4 - along] - shape[2 - along] for _, pin in members for shape in pin["shapes"]}
-        width = {shape[3 + along] - shape[1 + along] for _, pin in members for shape in pin["shapes"]}
-        rows.append((edge, layer, len(members), min(positions) / units, max(positions) / units,
-                     "/".join(f"{value / units:g}" for value in sorted(width)),
-                     "/".join(f"{value / units:g}" for value in sorted(depth)),
-                     ", ".join(bus_ranges([name for name, _ in members]))))
+        shapes = [shape for _, pin in members for shape in pin["shapes"]]
+        positions = [(shape[1 + along] + shape[3 + along]) / 2 / units for shape in shapes]
+        size = {(shape[3 + along] - shape[1 + along], shape[4 - along] - shape[2 - along]) for shape in shapes}
+        rows.append((edge, layer, bus_ranges([name for name, _ in members])[0], len(members),
+                     min(positions), max(positions),
+                     ", ".join(f"{width / units:g} x {depth / units:g}" for width, depth in sorted(size))))
+    rows.sort(key=lambda row: (row[0], row[4]))
     return rows
 
 
@@ -306,7 +309,7 @@ def main():
         units, die, def_pins = read_def(args.def_path)
         if args.pin_table:
             for row in pin_table(units, die, def_pins):
-                print("{}\t{}\t{}\t{:.3f}\t{:.3f}\t{}\t{}\t{}".format(*row))
+                print("{}\t{}\t{}\t{}\t{:.3f}\t{:.3f}\t{}".format(*row))
             return
         if not args.lef or not args.tech:
             parser.error("--lef and --tech are needed for the check")

@@ -14,8 +14,9 @@ route-check: $(ROUTE_DEF) checks/route_layers.py
 
 # Hand-off read-back
 # The abstract against the DEF, the abstract and each corner's timing model
-# linked in a small parent, and the netlist with each corner's parasitics and
-# each mode's constraints in the timer. HANDOFF_CHECK_DIR may name a copy of
+# linked in a small parent, two registers placed in the notch and routed to
+# the match handshake, and the netlist with each corner's parasitics and each
+# mode's constraints in the timer. HANDOFF_CHECK_DIR may name a copy of
 # the views, which is read as it stands.
 HANDOFF_CHECK_DIR     ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_TIMEOUT ?= 900
@@ -34,7 +35,7 @@ define handoff_check_run
 
 endef
 
-handoff-check: handoff-check-abstract handoff-check-macro handoff-check-timing
+handoff-check: handoff-check-abstract handoff-check-macro handoff-check-notch handoff-check-timing
 
 handoff-check-abstract: $(HANDOFF_CHECK_DIR)/$(TOP).lef $(HANDOFF_DEF) checks/abstract_check.py
 	@mkdir -p $(HANDOFF_CHECK_LOGS)
@@ -48,6 +49,12 @@ handoff-check-macro: $(addprefix $(HANDOFF_CHECK_DIR)/$(TOP),.lef .slow.lib .fas
 	    CHECK_CORNER=$(corner) CHECK_LEF=$(HANDOFF_CHECK_DIR)/$(TOP).lef \
 	    CHECK_LIB=$(HANDOFF_CHECK_DIR)/$(TOP).$(corner).lib $(HANDOFF_CHECK_RUN) checks/handoff_macro.tcl,handoff macro:))
 
+handoff-check-notch: $(addprefix $(HANDOFF_CHECK_DIR)/$(TOP),.lef .slow.lib) \
+        checks/handoff_notch.tcl checks/handoff_notch.v $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF_CHECK_LOGS)
+	$(call handoff_check_run,notch,CHECK_LEF=$(HANDOFF_CHECK_DIR)/$(TOP).lef CHECK_LIB=$(HANDOFF_CHECK_DIR)/$(TOP).slow.lib \
+	    CHECK_OUT=$(HANDOFF_CHECK_LOGS) $(HANDOFF_CHECK_RUN) checks/handoff_notch.tcl,handoff notch:)
+
 handoff-check-timing: $(addprefix $(HANDOFF_CHECK_DIR)/,$(TOP).v $(TOP).slow.spef $(TOP).fast.spef $(notdir $(HANDOFF_SDCS))) \
         checks/handoff_timing.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(HANDOFF_CHECK_LOGS)
@@ -56,4 +63,4 @@ handoff-check-timing: $(addprefix $(HANDOFF_CHECK_DIR)/,$(TOP).v $(TOP).slow.spe
 	    CHECK_SPEF=$(HANDOFF_CHECK_DIR)/$(TOP).$(corner).spef CHECK_SDC=$(HANDOFF_CHECK_DIR)/$(TOP)_$(mode).sdc \
 	    $(HANDOFF_CHECK_RUN) checks/handoff_timing.tcl,handoff timing:)))
 
-.PHONY: handoff-check handoff-check-abstract handoff-check-macro handoff-check-timing
+.PHONY: handoff-check handoff-check-abstract handoff-check-macro handoff-check-notch handoff-check-timing
