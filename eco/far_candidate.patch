@@ -50,10 +50,9 @@ index 0699cc2..eca4000 100644
      .list_count(list_count),
      .list_entries(list_entries),
 diff --git a/rtl/match_output.v b/rtl/match_output.v
-index 9751191..55f542c 100644
 --- a/rtl/match_output.v
 +++ b/rtl/match_output.v
-@@ -11,6 +11,7 @@ module match_output #(
+@@ -11,6 +11,7 @@
    input                       rst,
    input                       scan_en,
    input  [2:0]                cfg_min_match,
@@ -61,7 +60,7 @@ index 9751191..55f542c 100644
    input  [2*LANES-1:0]        list_closed,
    input  [4*2*LANES-1:0]      list_count,
    input  [160*2*LANES-1:0]    list_entries,
-@@ -96,6 +97,14 @@ module match_output #(
+@@ -96,6 +97,14 @@
    assign skip_second = (count > 4'd1) && (second_length < {3'd0, cfg_min_match});
    assign listed = {entries[159:20], first_length, first_distance};
  
@@ -73,18 +72,18 @@ index 9751191..55f542c 100644
 +  assign first_far = cfg_far_rule && (count != 4'd0) && (first_length == 6'd4) && (first_distance > 14'd4096);
 +  assign skip_first_any = skip_first || first_far;
 +
-   // Beat contents
-   wire [3:0] sent;
-   wire [3:0] start;
-@@ -104,7 +113,7 @@ module match_output #(
-   wire [2:0] beat_count;
+   // Beats for both skip decisions
+   // skip_first is the latest of the stage's decisions, so the beat, its count and its list
+   // end are cut for both of its values, and it only selects between the two.
+@@ -140,7 +149,7 @@
+   assign start_skip = sent + {2'b00, skip_second, !skip_second};
+   assign cut_keep = cut_beat(start_keep, count, listed, last, pos);
+   assign cut_skip = cut_beat(start_skip, count, listed, last, pos);
+-  assign cut = skip_first ? cut_skip : cut_keep;
++  assign cut = skip_first_any ? cut_skip : cut_keep;
+   assign list_end = cut[128];
+   assign beat = cut[127:0];
  
-   assign sent = {1'b0, second_beat, 2'b00};
--  assign start = sent + {2'b00, skip_second, skip_first && !skip_second};
-+  assign start = sent + {2'b00, skip_second, skip_first_any && !skip_second};
-   assign remaining = count - start;
-   assign list_end = remaining <= 4'd4;
-   assign beat_count = list_end ? remaining[2:0] : 3'd4;
 diff --git a/tb/fife_mf_tb.sv b/tb/fife_mf_tb.sv
 index b3338c3..94749ce 100644
 --- a/tb/fife_mf_tb.sv

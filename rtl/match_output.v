@@ -96,40 +96,58 @@ module match_output #(
   assign skip_second = (count > 4'd1) && (second_length < {3'd0, cfg_min_match});
   assign listed = {entries[159:20], first_length, first_distance};
 
-  // Beat contents
-  wire [3:0] sent;
-  wire [3:0] start;
-  wire [3:0] remaining;
-  wire       list_end;
-  wire [2:0] beat_count;
-
-  assign sent = {1'b0, second_beat, 2'b00};
-  assign start = sent + {2'b00, skip_second, skip_first && !skip_second};
-  assign remaining = count - start;
-  assign list_end = remaining <= 4'd4;
-  assign beat_count = list_end ? remaining[2:0] : 3'd4;
-
-  reg [79:0] slots;
-  integer    i;
-  integer    j;
-
-  always @(*) begin
-    slots = 80'd0;
-    for (i = 0; i < 4; i = i + 1) begin
-      for (j = 0; j < 8; j = j + 1) begin
-        if ((start + i == j) && (i < beat_count))
-          slots[20*i +: 20] = {listed[20*j +: 14], listed[20*j+14 +: 6]};
+  // Beats for both skip decisions
+  // skip_first is the latest of the stage's decisions, so the beat, its count and its list
+  // end are cut for both of its values, and it only selects between the two.
+  function [128:0] cut_beat;
+    input [3:0]   first;
+    input [3:0]   total;
+    input [159:0] source;
+    input         block_last;
+    input [13:0]  position;
+    reg   [3:0]   left;
+    reg           ends;
+    reg   [2:0]   size;
+    reg   [79:0]  packed;
+    integer       i;
+    integer       j;
+    begin
+      left = total - first;
+      ends = left <= 4'd4;
+      size = ends ? left[2:0] : 3'd4;
+      packed = 80'd0;
+      for (i = 0; i < 4; i = i + 1) begin
+        for (j = 0; j < 8; j = j + 1) begin
+          if ((first + i == j) && (i < size))
+            packed[20*i +: 20] = {source[20*j +: 14], source[20*j+14 +: 6]};
+        end
       end
+      cut_beat = {ends, 29'd0, packed, ends && block_last, ends, size, position};
     end
-  end
+  endfunction
 
+  wire [3:0]   sent;
+  wire [3:0]   start_keep;
+  wire [3:0]   start_skip;
+  wire [128:0] cut_keep;
+  wire [128:0] cut_skip;
+  wire [128:0] cut;
+  wire         list_end;
   wire [127:0] beat;
 
-  assign beat = {29'd0, slots, list_end && last, list_end, beat_count, pos};
+  assign sent = {1'b0, second_beat, 2'b00};
+  assign start_keep = sent + {2'b00, skip_second, 1'b0};
+  assign start_skip = sent + {2'b00, skip_second, !skip_second};
+  assign cut_keep = cut_beat(start_keep, count, listed, last, pos);
+  assign cut_skip = cut_beat(start_skip, count, listed, last, pos);
+  assign cut = skip_first ? cut_skip : cut_keep;
+  assign list_end = cut[128];
+  assign beat = cut[127:0];
 
   // Beat handshake
-  // The stage takes the next list in the cycle that its last beat leaves, so that
-  // back-to-back lists still give a beat every cycle.
+  // The stage takes a list only when it is empty, a cycle after the last beat of the one
+  // before. Its load and the list release then never wait for the skip decision, and lists
+  // still leave at one every two cycles, twice the rate at which insert starts positions.
   reg  main_valid;
   reg  skid_valid;
   wire push;
@@ -139,7 +157,7 @@ module match_output #(
   assign push = stage_valid && !skid_valid;
   assign stage_done = push && list_end;
   assign main_load = !main_valid || m_ready;
-  assign load = selected_closed && (!stage_valid || stage_done);
+  assign load = selected_closed && !stage_valid;
   assign list_release = current & {LISTS{load}};
 
   always @(posedge clk) begin
