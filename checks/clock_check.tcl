@@ -2,10 +2,9 @@
 source [file dirname [info script]]/../flow/settings.tcl
 
 # Limits
-# The chain macros' spread is the 15 ps of the chain loop's budget. Every
+# The chain macros' spread is the chain loop's budget (settings). Every
 # macro must be clocked within the registers' own spread, at least a tenth of
 # that spread inside either end, since it has no offset.
-set chain_spread_limit 15.0
 set macro_margin_share 0.1
 
 read_corner_libraries

@@ -1,11 +1,11 @@
-# SRAM clock buffers onto the tree nets that the route stage picked
+# SRAM clock pins onto the tree nets that the route stage picked
 source [file dirname [info script]]/settings.tcl
 
 read_db $::env(STAGE_IN)
 set out $::env(STAGE_OUT)
 set block [ord::get_db_block]
 set moves [split [string trim [read [open [file dirname $::env(STAGE_IN)]/macro_clock.txt]]] \n]
-puts "macro clocks: [llength $moves] SRAM clock buffers to move"
+puts "macro clocks: [llength $moves] SRAM clock pins to move"
 
 if {[llength $moves] > 0} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -14,8 +14,8 @@ if {[llength $moves] > 0} {
     global_route -start_incremental
     set touched [dict create]
     foreach move $moves {
-        lassign $move buffer_name net_name
-        set input [[$block findInst $buffer_name] findITerm A]
+        lassign $move inst_name pin_name net_name
+        set input [[$block findInst $inst_name] findITerm $pin_name]
         set old [$input getNet]
         set new [$block findNet $net_name]
         if {$new eq "NULL"} {
@@ -25,7 +25,7 @@ if {[llength $moves] > 0} {
         $input connect $new
         dict set touched [$old getName] $old
         dict set touched $net_name $new
-        puts "macro clocks: $buffer_name from [$old getName] to $net_name"
+        puts "macro clocks: $inst_name/$pin_name from [$old getName] to $net_name"
     }
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} {

@@ -67,12 +67,12 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # SRAM clocks on the routed tree
-# The clock tree stage hangs each SRAM on a tree net by placement estimates,
-# which put some SRAMs 20 ps or more off their routed arrival. Every SRAM is
-# held here to the middle of the routed registers' spread. Where one lies
-# outside the spread, less a tenth of it at either end, the free tree net
-# whose nearest load arrives closest to where its buffer's input should be is
-# written to macro_clock.txt, and the next stage moves the buffer onto it.
+# The tree builder balances the SRAMs with the registers on placement
+# estimates. Every SRAM is held here to the routed registers' spread, less a
+# tenth of it at either end, and the four chain SRAMs to the chain loop's
+# clock spread. An SRAM that misses is written to macro_clock.txt with the
+# free tree net whose load nearest its clock pin arrives closest to where
+# the pin should be, and the next stage moves the pin onto that net.
 set block [ord::get_db_block]
 set register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -91,43 +91,64 @@ foreach corner {slow fast} {
     puts [format "macro clocks: registers %.1f to %.1f ps at the %s corner" $low($corner) $high($corner) $corner]
 }
 
-set moves [open $out/macro_clock.txt w]
+set macros {}
+set chain_macros {}
 foreach inst [$block getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set name [$inst getName]
-    set macro_pin [get_pins $name/clk]
-    set inside 1
-    foreach corner {slow fast} {
-        set at($corner) [rise_arrival $macro_pin $corner]
-        if {$at($corner) < $low($corner) + $margin($corner) || $at($corner) > $high($corner) - $margin($corner)} {
-            set inside 0
+    set master [[$inst getMaster] getName]
+    if {[string match fakeram* $master]} {
+        lappend macros $inst
+        if {$master eq "fakeram7_2048x39"} {
+            lappend chain_macros $inst
         }
     }
-    puts [format "macro clocks: %s at %.1f and %.1f ps" $name $at(slow) $at(fast)]
-    if {$inside} {
-        continue
-    }
-
-    # The buffer's input should move by the SRAM's miss from the middle
-    set buffer [$block findInst ${name}_clock_buffer]
-    if {$buffer eq "NULL"} {
-        error "no clock buffer for $name"
-    }
-    set input [$buffer findITerm A]
-    set input_pin [get_pins ${name}_clock_buffer/A]
+}
+foreach inst $macros {
     foreach corner {slow fast} {
-        set wanted($corner) [expr {[rise_arrival $input_pin $corner] + $middle($corner) - $at($corner)}]
+        set at([$inst getName],$corner) [rise_arrival [get_pins [$inst getName]/clk] $corner]
     }
-    set root [[$input getNet] getName]
+}
+
+# Aims: the middle of the spread for an SRAM outside the window, and for a
+# chain SRAM that widens the chain spread past four fifths of its limit, the
+# median of the chain SRAMs
+set aims [dict create]
+foreach inst $macros {
+    set name [$inst getName]
+    foreach corner {slow fast} {
+        if {$at($name,$corner) < $low($corner) + $margin($corner) || $at($name,$corner) > $high($corner) - $margin($corner)} {
+            dict set aims $name [list $middle(slow) $middle(fast)]
+        }
+    }
+}
+foreach corner {slow fast} {
+    set chain_at [lsort -real -index 1 [lmap inst $chain_macros {list [$inst getName] $at([$inst getName],$corner)}]]
+    set chain_spread [expr {[lindex $chain_at end 1] - [lindex $chain_at 0 1]}]
+    puts [format "macro clocks: chain spread %.1f ps at the %s corner" $chain_spread $corner]
+    if {$chain_spread > 0.8 * $chain_spread_limit} {
+        set median [expr {([lindex $chain_at 1 1] + [lindex $chain_at 2 1]) / 2.0}]
+        set outer [expr {$median - [lindex $chain_at 0 1] > [lindex $chain_at end 1] - $median ? 0 : "end"}]
+        set name [lindex $chain_at $outer 0]
+        if {![dict exists $aims $name]} {
+            set other [expr {$corner eq "slow" ? "fast" : "slow"}]
+            set chain_other [lmap inst $chain_macros {set at([$inst getName],$other)}]
+            set mean_other [expr {[tcl::mathop::+ {*}$chain_other] / 4.0}]
+            dict set aims $name [expr {$corner eq "slow" ? [list $median $mean_other] : [list $mean_other $median]}]
+        }
+    }
+}
+
+set moves [open $out/macro_clock.txt w]
+dict for {name aim} $aims {
+    lassign $aim aim(slow) aim(fast)
+    set pin [[$block findInst $name] findITerm clk]
+    set root [[$pin getNet] getName]
     while {[set driver [[$block findNet $root] getFirstOutput]] ne "NULL"
            && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set root [[[[$driver getInst] findITerm A] getNet] getName]
     }
-    lassign [$input getAvgXY] found bx by
+    lassign [$pin getAvgXY] found px py
 
-    # Candidates: the free tree's loads within 60 um of the buffer
+    # Candidates: free tree nets with a load within 60 um of the pin
     set best {}
     set best_miss 1e9
     foreach net [$block getNets] {
@@ -141,7 +162,7 @@ foreach inst [$block getInsts] {
                 continue
             }
             lassign [$iterm getAvgXY] found x y
-            set distance [expr {abs($x - $bx) + abs($y - $by)}]
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
             if {$distance < $nearest_distance} {
                 set nearest $iterm
                 set nearest_distance $distance
@@ -150,21 +171,22 @@ foreach inst [$block getInsts] {
         if {$nearest eq {} || $nearest_distance > 60 * [$block getDbUnitsPerMicron]} {
             continue
         }
-        set pin [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]]
+        set load [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]]
         set miss 0.0
         foreach corner {slow fast} {
-            set miss [expr {max($miss, abs([rise_arrival $pin $corner] - $wanted($corner)) / $spread($corner))}]
+            set miss [expr {max($miss, abs([rise_arrival $load $corner] - $aim($corner)) / $spread($corner))}]
         }
         if {$miss < $best_miss} {
             set best [$net getName]
             set best_miss $miss
         }
     }
-    if {$best eq {}} {
-        error "no tree net near the clock buffer of $name"
+    if {$best eq {} || $best eq [[$pin getNet] getName]} {
+        puts "macro clocks: $name stays, no better tree net within 60 um"
+        continue
     }
-    puts [format "macro clocks: %s outside the spread, its buffer moves to %s (%.0f%% of the spread off)" \
-        $name $best [expr {100 * $best_miss}]]
-    puts $moves [list ${name}_clock_buffer $best]
+    puts [format "macro clocks: %s at %.1f and %.1f ps moves to %s (%.0f%% of the spread off its aim)" \
+        $name $at($name,slow) $at($name,fast) $best [expr {100 * $best_miss}]]
+    puts $moves [list $name clk $best]
 }
 close $moves

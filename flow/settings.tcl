@@ -132,8 +132,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 # 57 to 38 ps at the slow corner.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
-# The clock check holds routed register skew to this
+# The clock check holds routed register skew to this, and the four chain
+# SRAMs to the chain loop's clock spread
 set register_skew_limit 40
+set chain_spread_limit 15.0
 
 # Rising clock arrival at a pin, midway between early and late
 proc rise_arrival {pin corner} {
@@ -160,10 +162,6 @@ proc on_free_tree {net root} {
     }
     return 0
 }
-# Each SRAM's own clock buffer is picked among these sizes and the nearest
-# nets of the free tree.
-set clock_macro_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_macro_candidates 16
 set cts_hold_margin 0
 set hold_buffer BUFx2_ASAP7_75t_R
 
