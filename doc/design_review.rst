@@ -193,3 +193,112 @@ design as it stood. Where it failed, the design was fixed at the cause.
      - A stop length below the minimum match is raised to it when the packet is
        applied. The specification and the reference model state the clamp.
      - ``config``: the directed case, which failed on the earlier RTL
+
+Third review
+------------
+
+The base was changed before release so that stepping B can be made in metal: the
+match output registers the selected list, every data register group with a common
+load enable is clock gated, the age matrix is held between the two pairs of chain
+arbiters, the spare mix gained strong buffers, the clock rules were tightened and
+the match pins were set back from the notch. A reviewer who had only the
+requirements, the plan and the interface specification worked cases through these
+changes. Run r07 is the first full run of the changed base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 31 25
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - covered by
+   * - R18
+     - serious
+     - The far rule's spare flop has no reset pin, and the plan loaded it through
+       an AO22 alone. After a packet sets the rule and a reset follows, the rule
+       stays on, and at power-up it is unknown.
+     - None needed in the change, which already clears the flop's next state
+       through a NOR2 with the internal reset. The plan now lists that gate.
+     - stepping B's ``far`` run, whose last part checks that reset clears the
+       rule
+   * - R19
+     - serious
+     - Start records load only on a head read, and the last three positions of a
+       block get none, so their entries keep an older position's candidate. A
+       block of 1 to 3 bytes would then list stale matches.
+     - None needed in the RTL: a record's candidate counts only when the position
+       has four real bytes (``look_real[3]``), so the tail positions start with no
+       candidate whatever the entry holds.
+     - ``edges``: blocks of 1 to 5 bytes and of 6 to 12 bytes after longer ones
+   * - R20
+     - serious
+     - A macro tuned to the middle of the registers' spread at the slow corner can
+       lie outside the spread at the fast corner, where the spread is narrower and
+       wire delay scales less than cell delay.
+     - Each SRAM's clock buffer is picked by the larger miss of the two corners,
+       as a share of each corner's spread, and the route stage moves any SRAM
+       still outside the window on the routed tree.
+     - the clock check on the routed base at both corners (r07)
+   * - R21
+     - serious
+     - The trial on the placed base can pass with 30 ps while the routed change
+       misses, since routing has moved paths by more than that, and hold is not
+       tried.
+     - The trial also reports fast-corner hold through the change. The routed
+       change is timed again in stepping B's own sign-off, which decides.
+     - ``make eco-trial`` (r07), and stepping B's whole sign-off run
+   * - R22
+     - serious
+     - With the match pins 96 nm inside the outline, a parent router must reach
+       them through the block's abstract, which may block M5 all over.
+     - The integration notes state the setback. The hand-off check routes a
+       parent's registers in the notch to ``m_valid`` and ``m_ready`` through the
+       hand-off LEF.
+     - ``make handoff-check`` (r07), for two of the 130 pins
+   * - R23
+     - minor
+     - The table of free-clock groups had no row for the match output's pointer,
+       stage flag, second-beat flag and valid flags.
+     - Row added.
+     - ``reset``, and the four-state reset simulation
+   * - R24
+     - minor
+     - A list buffer's longest length is gated and not reset, so a reused buffer
+       keeps the old value and could refuse every shorter match.
+     - None needed in the RTL, where the list rule reads it only while the buffer
+       holds an entry. The plan now says so.
+     - ``golden``, ``random``
+   * - R25
+     - minor
+     - The crossbar's row registers were counted as 512 flops, not 2,048.
+     - Corrected.
+     - none needed
+   * - R26
+     - minor
+     - The spare cluster table left out the strong buffers, and the share was
+       given against an early area estimate.
+     - Table row and cluster area added, share taken from the placed design.
+     - the spare check (r07)
+   * - R27
+     - minor
+     - The far rule's gate list was incomplete (the distance test needs
+       ``d[13] | (d[12] & |d[11:0])``, and the reset gate and repeaters were not
+       counted).
+     - Full list and count, about 18 cells, in the plan.
+     - the change's cell count (r07)
+   * - R28
+     - minor
+     - The distance from the age matrix to the arbiters was given without saying
+       where the arbiters sit.
+     - The plan states the arbiters' regions at the strips' south end.
+     - ``make eco-trial`` (r07)
+   * - R29
+     - minor
+     - Stale figures: the ``m_ready`` budget still named 260 load enables, the
+       window read had no term for clock spread, and the chain length was
+       1,250 flops.
+     - Updated: clock-gate enables, 36 ps of spread (about 365 ps left for the
+       row select), about 1,480 flops a chain.
+     - none needed

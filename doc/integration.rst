@@ -34,8 +34,12 @@ at y = 98.900 um).
 Pins
 ----
 
-Every signal pin is a 24 nm wide and 84 nm deep shape on the die edge, on M4 on
-the west edge and on M5 on the south edges. Positions are pin centres along the
+Every signal pin is a 24 nm wide and 84 nm deep shape, on M4 on the west edge and
+on M5 on the south edges. The west and south pins touch the die edge. The match
+pins on the notch's south edge end 96 nm (two M5 pitches) short of it, because the
+block's router treats the notch as one wide obstruction and wants 72 nm of M5
+spacing to it. A parent wire reaches them by running 96 nm into the outline on
+M5, which the read-back route below does. Positions are pin centres along the
 edge, in um, x for the south edges and y for the west edge. Bit 0 of each bus
 comes first, and the other bits follow in order. The table was read from the
 final DEF by ``checks/abstract_check.py --pin-table``, and the LEF's pins match

@@ -535,12 +535,16 @@ because an offset set at the slow corner shrinks to about a third at the fast on
 and leaves the macros' short inputs short of hold. Short macro inputs get hold
 repair at the fast corner instead. The spread among the four chain macros must stay
 under 15 ps, and every macro must be clocked inside the registers' spread, a tenth
-of that spread clear of either end, at both corners. Each macro has its own clock
-buffer, whose size and feeding net are picked after the tree is built to bring the
-pin nearest the middle of the spread. The registers' spread (skew) is held under
-40 ps at the slow corner. The tree is built of BUFx8 to BUFx16f, since BUFx4 leaves
-drove the clock gates with 80 ps edges, and those gated branches came out 30 ps
-later after routing than the tree builder had estimated.
+of that spread clear of either end, at both corners. The macros' clock pins are
+sinks of the tree like the registers', and the tree builder balances them. After
+routing, any macro outside that window, or a chain macro that widens the chain
+spread past 12 ps, is moved to the tree net whose load nearest it arrives closest
+to its aim (the route and macro_clock stages). Hanging each macro on a buffer of
+its own, picked on placement estimates, put two banks 25 ps off after routing.
+The registers' spread (skew) is held under 40 ps at the slow corner. The tree is
+built of BUFx8 to BUFx16f, since BUFx4 leaves drove the clock gates with 80 ps
+edges, and those gated branches came out 30 ps later after routing than the tree
+builder had estimated.
 
 Timing budgets
 --------------
