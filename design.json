@@ -37,6 +37,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=turnover",
+      "+test=drain",
       "+test=config",
       "+test=reset",
       "+test=edges",

@@ -519,6 +519,58 @@ package fife_mf_tb_pkg;
       gen[nearest + 5] = ~gen[position + 5];
     endfunction
 
+    // Chain words of a planted bucket, one with another check and one with the same check
+    // but other bytes
+    function void plant_miss(int position, bit [31:0] hash);
+      bit [4:0] other = hash[19:15] + 5'(rnd_range(1, 31));
+      put_word(position, {hash[31:20], other, 15'(rnd())} * HASH_INVERSE);
+      fix_word(position, 4);
+    endfunction
+
+    function void plant_hit(int position, bit [31:0] hash);
+      bit [14:0] low = hash[14:0] + 15'(rnd_range(1, 32767));
+      put_word(position, {hash[31:15], low} * HASH_INVERSE);
+      fix_word(position, 4);
+    endfunction
+
+    // Drain block
+    // The walks of n - 12 to n - 9 each visit 64 candidates whose check differs, all in
+    // chain bank 0, so that they outlast the head sweep. The walks of n - 8 to n - 5 then
+    // visit 56 more such candidates, four hits in rows of window banks 0 and 1 and a 4-byte
+    // match in row 0. Their hits lie in chain banks 0 to 3, so the walkers read them at
+    // once, while the lanes share two window banks and fall behind.
+    function bit plant_drain(int length);
+      bit [31:0] hashes [9];
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        bit distinct = 1;
+        gen_random(length, 256);
+        clear_plants();
+        for (int index = 0; index < 9; index++) begin
+          hashes[index] = gram_hash(length - 12 + index);
+          for (int other = 0; other < index; other++)
+            if (hashes[other][31:20] == hashes[index][31:20]) distinct = 0;
+        end
+        if (!distinct) continue;
+        for (int index = 0; index < 12; index++) fix_word(length - 12 + index, 1);
+        for (int index = 0; index < 9; index++) planted_buckets.push_back(hashes[index][31:20]);
+
+        for (int walk = 0; walk < 4; walk++)
+          for (int hop = 0; hop < 64; hop++) plant_miss(7000 + 8 * (4 * hop + walk), hashes[walk]);
+
+        for (int walk = 0; walk < 4; walk++) begin
+          int position = length - 8 + walk;
+          int match = 9 * walk;
+          for (int hop = 0; hop < 56; hop++) plant_miss(5000 + 8 * (4 * hop + walk), hashes[4 + walk]);
+          for (int hop = 1; hop <= 4; hop++) plant_hit(256 * (walk + 4 * hop) + match, hashes[4 + walk]);
+          for (int index = 0; index < 4; index++) gen[match + index] = gen[position + index];
+          gen[match + 4] = ~gen[position + 4];
+          fix_word(match, 5);
+        end
+        if (clear_strays()) return 1;
+      end
+      return 0;
+    endfunction
+
     function void push_random_block(int max_length);
       int length = chance(20) ? rnd_range(1, 40) : rnd_range(41, max_length);
       int kind = rnd_range(0, 3);
@@ -1067,6 +1119,37 @@ module fife_mf_tb;
     out_hold_low = 0;
   endtask
 
+  task automatic run_drain();
+    int lengths [3] = '{24, 40, 120};
+    int length = 9216;
+    byte unsigned row_zero [32];
+
+    // A short block that follows a drain is still in insert, with no walk started, when its
+    // last beat is taken. The next block is offered at once and must wait for its walks.
+    foreach (lengths[index]) begin
+      wait_drained();
+      bench.gen_repeats(lengths[index], 4, 40, lengths[index], 20);
+      bench.push_block(lengths[index]);
+      bench.gen_repeats(400, 4, 40, 400, 20);
+      bench.push_block(400);
+    end
+    wait_drained();
+
+    // Walks that outlast the sweep, and lanes that hold their last candidates after every
+    // walker is idle. The next block is offered at once, and its row 0 differs in every byte,
+    // so a lane that read it would lose the 4-byte matches.
+    bench.push_config(64, 4, 32, 14);
+    if (!bench.plant_drain(length)) fail("no drain block was found without stray grams");
+    for (int index = 0; index < 32; index++) row_zero[index] = bench.gen[index];
+    bench.push_block(length);
+    for (int walk = 0; walk < 4; walk++)
+      require_list($sformatf("walk of %0d to row 0", length - 8 + walk), length - 8 + walk, 4,
+                   length - 8 - 8 * walk);
+    bench.gen_random(2000, 256);
+    for (int index = 0; index < 32; index++) bench.gen[index] = ~row_zero[index];
+    bench.push_block(bench.gen_length);
+  endtask
+
   task automatic run_config();
     int depths [6] = '{1, 64, 0, 100, 32, 7};
     int mins [6] = '{4, 5, 6, 2, 7, 5};
@@ -1416,6 +1499,7 @@ module fife_mf_tb;
       "workload": run_workload();
       "stalls":   run_stalls();
       "turnover": run_turnover();
+      "drain":    run_drain();
       "config":   run_config();
       "reset":    run_reset();
       "edges":    run_edges();
