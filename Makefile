@@ -68,6 +68,7 @@ include eco/eco.mk
 include eco/layout.mk
 include tools/checks.mk
 include checks/checks.mk
+include checks/drain.mk
 
 # Equivalence proves the last netlist of the flow
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
