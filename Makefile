@@ -69,6 +69,7 @@ include eco/layout.mk
 include tools/checks.mk
 include checks/checks.mk
 include checks/drain.mk
+include checks/rank.mk
 
 # Equivalence proves the last netlist of the flow
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
