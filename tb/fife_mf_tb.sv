@@ -506,19 +506,6 @@ package fife_mf_tb_pkg;
       return 0;
     endfunction
 
-    // Random bytes in which the given position finds 5 equal bytes at its nearest candidate and
-    // 20 at the next one, at 10
-    function void gen_short_first(int length, int position);
-      int nearest = (10 + position) / 2;
-      gen_random(length, 256);
-      for (int index = 0; index < 20; index++) begin
-        gen[10 + index] = gen[position + index];
-        if (index < 5) gen[nearest + index] = gen[position + index];
-      end
-      gen[30] = ~gen[position + 20];
-      gen[nearest + 5] = ~gen[position + 5];
-    endfunction
-
     // Chain words of a planted bucket, one with another check and one with the same check
     // but other bytes
     function void plant_miss(int position, bit [31:0] hash);
@@ -569,6 +556,19 @@ package fife_mf_tb_pkg;
         if (clear_strays()) return 1;
       end
       return 0;
+    endfunction
+
+    // Random bytes in which the given position finds 5 equal bytes at its nearest candidate and
+    // 20 at the next one, at 10
+    function void gen_short_first(int length, int position);
+      int nearest = (10 + position) / 2;
+      gen_random(length, 256);
+      for (int index = 0; index < 20; index++) begin
+        gen[10 + index] = gen[position + index];
+        if (index < 5) gen[nearest + index] = gen[position + index];
+      end
+      gen[30] = ~gen[position + 20];
+      gen[nearest + 5] = ~gen[position + 5];
     endfunction
 
     function void push_random_block(int max_length);
