@@ -160,7 +160,7 @@ $(eval $(call handoff_corner,fast,))
 # Continuous integration
 # Each step runs in its own make, so that one failure still lets the rest
 # report. CI_STEPS may be narrowed on the command line.
-CI_STEPS ?= tool-check signoff-validate signoff-bench place layout-check reset-check scan-check equiv signoff-early
+CI_STEPS ?= tool-check signoff-validate signoff-bench drain-check rank-check place layout-check reset-check scan-check equiv signoff-early
 
 ci:
 	@passed=0; failed=0; \
