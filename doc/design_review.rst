@@ -8,7 +8,7 @@ answered in the plan as it stands now. Later work that changes the architecture 
 reviewed the same way and added here.
 
 The bench runs named below are those of the top-level testbench (``workload``,
-``stalls``, ``turnover``, ``config``, ``reset``, ``edges``, ``golden``,
+``stalls``, ``turnover``, ``drain``, ``config``, ``reset``, ``edges``, ``golden``,
 ``random``).
 
 .. list-table::
@@ -162,9 +162,12 @@ design as it stood. Where it failed, the design was fixed at the cause.
        and the interface specification now state that rule in place of the
        weaker one.
      - ``turnover``: the directed late-match block pair, and the boundary with
-       ``m_ready`` held low. The head sweep also keeps the next block back for 256
-       cycles after the last start, and every walk of the bench ends within it, so
-       the run does not show the walker and backend terms needed (r06).
+       ``m_ready`` held low. ``drain``: short blocks followed at once, and a block
+       whose last walks outlast the head sweep and whose lanes still hold row-0
+       candidates after every walker is idle; ``make drain-check`` shows it
+       failing copies of insert without the start-record term, the list term or
+       a pair of terms. The walker term alone cannot be shown needed (the plan,
+       section Block turnover).
    * - R15
      - serious
      - ``rst_n`` cleared the synchroniser asynchronously and gated ``m_valid``

@@ -226,6 +226,23 @@ old start records still wait in insert. The full drain is the same condition tha
 a packet between blocks waits for, and the throughput figure, measured on back-to-back
 blocks, includes its cost.
 
+The terms overlap. The start-record term is needed for a short block, which has
+been closed but has started no walk yet, and the term on the list and output
+buffers for candidates that a lane still holds after its walker has gone idle.
+The walker term is implied by the other two at the present latencies. A walker
+counts as busy from the cycle after it takes a record, and the walk takes its
+list buffer on the fourth cycle after the take. Insert waits three cycles
+(``settle``) after the block's last record before it samples the idle flags,
+which covers cycles one to three. A record that waits longer in a walker waits
+for a full queue, for the walker's current walk or for the list of its walk tag,
+and each of these holds a list buffer. When that list is freed, the list of the
+walker's previous walk, four positions earlier, is still held for at least four more
+cycles, because lists leave in position order. So no cycle has every list free,
+the output buffer empty, ``settle`` done and a walker busy. We keep the walker
+term all the same, because it costs one gate and does not rest on these counts:
+one more cycle between a take and the list start would open a gap that only the
+walker term closes.
+
 The sweep also runs after every reset, with ``s_axis_tready`` held low. A head left
 by a block cut short then cannot give the next block a candidate before its start.
 
