@@ -67,6 +67,7 @@ include flow/layout.mk
 include eco/eco.mk
 include eco/layout.mk
 include tools/checks.mk
+include tools/mutant.mk
 include checks/checks.mk
 include checks/drain.mk
 include checks/rank.mk
