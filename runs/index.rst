@@ -101,3 +101,12 @@ with extracted parasitics.
      - 
      - 0 judged
      - 29 spare cells used
+   * - `r07 <r07_drain_and_ranking.rst>`_
+     - 9369f80
+     - bench: drain run, drain and ranking checks, sign-off's bench, coverage and mutants
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - RTL unchanged
