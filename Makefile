@@ -95,7 +95,8 @@ signoff-validate:
 # The command judges the final layout, and the project's own checks cover
 # what it doesn't measure. Each runs even when one before it fails.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS   := layout-check clock-check route-check $(if $(wildcard tools/checks.mk),reset-check scan-check)
+OWN_CHECKS   := layout-check clock-check route-check eco-trial handoff-check \
+    $(if $(wildcard tools/checks.mk),reset-check scan-check)
 
 signoff: $(FINAL_GDS)
 	@failed=0; \

@@ -77,12 +77,12 @@ diff --git a/rtl/match_output.v b/rtl/match_output.v
    // end are cut for both of its values, and it only selects between the two.
 @@ -140,7 +149,7 @@
    assign start_skip = sent + {2'b00, skip_second, !skip_second};
-   assign cut_keep = cut_beat(start_keep, count, listed, last, pos);
-   assign cut_skip = cut_beat(start_skip, count, listed, last, pos);
+   assign cut_keep = cut_beat(start_keep, count, listed);
+   assign cut_skip = cut_beat(start_skip, count, listed);
 -  assign cut = skip_first ? cut_skip : cut_keep;
 +  assign cut = skip_first_any ? cut_skip : cut_keep;
-   assign list_end = cut[128];
-   assign beat = cut[127:0];
+   assign list_end = cut[83];
+   assign beat = {29'd0, cut[79:0], list_end && last, list_end, cut[82:80], pos};
  
 diff --git a/tb/fife_mf_tb.sv b/tb/fife_mf_tb.sv
 index b3338c3..94749ce 100644

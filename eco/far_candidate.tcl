@@ -134,29 +134,32 @@ move_pin [$flop findITerm D] $next
 lassign [centre [$skip_driver getInst]] x y
 
 # Distance above 4,096
+# far = d[13] | (d[12] & |d[11:0]), in three NOR4, a NAND3 and an AO22. The
+# distance bits are the latest inputs, so they pass the fewest gates.
 set low [gate NOR4xp25_ASAP7_75t_R [list A $d(0) B $d(1) C $d(2) D $d(3)]]
 set middle [gate NOR4xp25_ASAP7_75t_R [list A $d(4) B $d(5) C $d(6) D $d(7)]]
 set high [gate NOR4xp25_ASAP7_75t_R [list A $d(8) B $d(9) C $d(10) D $d(11)]]
 set any_low [gate NAND3x1_ASAP7_75t_R [list A $low B $middle C $high]]
-set near [gate AOI22x1_ASAP7_75t_R [list A1 $d(12) A2 $any_low B1 $d(13) B2 $d(13)]]
+set far [gate AO22x1_ASAP7_75t_R [list A1 $d(13) A2 $d(13) B1 $d(12) B2 $any_low]]
 
-# Far first entry of 4 bytes
-# The two NOR4 split the term so that the join below is a single AO22:
-# rule on with length bits 0, 1 and 3 low, and a listed entry beyond 4,096
-# with bit 2 set and bits 4 and 5 low.
+# Listed first entry of 4 bytes, with the rule on
+# rule on with length bits 0, 1 and 3 low, and a listed entry with bit 2 set
+# and bits 4 and 5 low. The second NOR4 keeps its fourth input on the tie.
 set rule_short [gate NOR4xp25_ASAP7_75t_R [list A $rule_qn B $l(0) C $l(1) D $l(3)]]
 set not_listed_four [gate NAND2x1_ASAP7_75t_R [list A $first_listed B $l(2)]]
-set far_listed [gate NOR4xp25_ASAP7_75t_R [list A $near B $l(4) C $l(5) D $not_listed_four]]
+set listed_four [gate NOR4xp25_ASAP7_75t_R [list A $l(4) B $l(5) C $not_listed_four]]
+set not_four [gate NAND2x1_ASAP7_75t_R [list A $rule_short B $listed_four]]
+set four [gate INVx1_ASAP7_75t_R [list A $not_four]]
 
 # Join into skip_first
-# With skip_first on both A pins the AO22 is skip_first OR the two halves.
+# With skip_first on both A pins the AO22 is skip_first OR the far term.
 set old_loads {}
 foreach iterm [$skip_first getITerms] {
     if {[$iterm isInputSignal]} {
         lappend old_loads $iterm
     }
 }
-set skip_any [gate AO22x1_ASAP7_75t_R [list A1 $skip_first A2 $skip_first B1 $rule_short B2 $far_listed]]
+set skip_any [gate AO22x1_ASAP7_75t_R [list A1 $skip_first A2 $skip_first B1 $four B2 $far]]
 foreach iterm $old_loads {
     move_pin $iterm $skip_any
 }

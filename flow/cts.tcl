@@ -76,6 +76,24 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $gated gated branches given a buffer"
 
+# Age matrix registers
+# Stepping B's grant change reads the order registers' QN through a spare
+# buffer beside them, and with the smallest scan flop its trial fell short of
+# its margin. They take the strongest scan flop and are held from repair,
+# now that the tree, which refuses held sinks, is built.
+set age_registers 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_age_matrix[./]order} [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $age_register_master]
+        $inst setDoNotTouch 1
+        incr age_registers
+    }
+}
+if {$age_registers != 6} {
+    error "expected 6 age matrix order registers, found $age_registers"
+}
+detailed_placement
+
 # Constraints again, with port budgets counted from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

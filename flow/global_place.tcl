@@ -73,6 +73,28 @@ if {$held == 0} {
     error "no age matrix registers found by name"
 }
 
+# Skip decision
+# skip_first only selects between the output's two beat cuts, about 85 loads.
+# Stepping B ORs its far term into it with a spare AO22, so a buffer takes
+# those loads here and the kept net itself has one load, which the AO22 can
+# drive. Repair sizes and buffers the buffer's side as it likes.
+set skip_nets [lsearch -all -inline -regexp [lmap net [$block getNets] {$net getName}] {u_match_output[./]skip_first$}]
+if {[llength $skip_nets] != 1} {
+    error "expected one skip_first net, found [llength $skip_nets]"
+}
+set skip_loads {}
+foreach iterm [[$block findNet [lindex $skip_nets 0]] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend skip_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+insert_buffer -load_pins $skip_loads -buffer_cell $skip_buffer \
+    -buffer_name skip_first_buffer -net_name skip_first_loads
+puts "skip decision: [llength $skip_loads] loads moved behind a buffer"
+if {[llength [[$block findNet [lindex $skip_nets 0]] getITerms]] != 2} {
+    error "skip_first should keep its driver and the buffer alone"
+}
+
 # Respin nets
 # Stepping B reconnects these kept nets in metal. Repair must neither buffer
 # nor rename them, so they are marked before the first repair.
@@ -94,8 +116,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Age matrix outputs
 # Each order register's QN drives the crossbar's ranking logic, 15 fF of
 # wire to the south, which left QN with a 120 ps edge. A buffer beside the
-# register takes those loads, and the short net between them is held from
-# repair, so that the register's own output stays fast for any later load.
+# register takes those loads, so that the register's own output stays fast for
+# any later load. The place stage holds the short net from repair, once the
+# scan stitch has joined it.
 set age_buffers 0
 foreach inst [$block getInsts] {
     if {![regexp {^u_age_matrix[./]order} [$inst getName]]} {
@@ -107,7 +130,6 @@ foreach inst [$block getInsts] {
     set buffer [insert_buffer -net [$net getName] -buffer_cell $age_order_buffer \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name age_order_buffer -net_name age_order]
-    $net setDoNotTouch 1
     incr age_buffers
 }
 puts "age matrix: $age_buffers order outputs buffered"

@@ -8,6 +8,20 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set out $::env(STAGE_OUT)
 
+# Age matrix outputs held from repair, which would otherwise load the
+# order registers' QN again (global placement buffered them)
+set block [ord::get_db_block]
+set held 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_age_matrix[./]order} [$inst getName]]} {
+        [[$inst findITerm QN] getNet] setDoNotTouch 1
+        incr held
+    }
+}
+if {$held != 6} {
+    error "expected 6 age matrix order registers, found $held"
+}
+
 # Legalise, then repair
 detailed_placement
 estimate_parasitics -placement

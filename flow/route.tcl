@@ -138,8 +138,8 @@ foreach corner {slow fast} {
 }
 
 set moves [open $out/macro_clock.txt w]
-dict for {name aim} $aims {
-    lassign $aim aim(slow) aim(fast)
+dict for {name target} $aims {
+    lassign $target aim(slow) aim(fast)
     set pin [[$block findInst $name] findITerm clk]
     set root [[$pin getNet] getName]
     while {[set driver [[$block findNet $root] getFirstOutput]] ne "NULL"

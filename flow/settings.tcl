@@ -104,6 +104,8 @@ set mesh_width 1.6
 # Placement
 set place_density 0.55
 set age_order_buffer BUFx4_ASAP7_75t_R
+set age_register_master SDFHx4_ASAP7_75t_R
+set skip_buffer BUFx12f_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFLQ* DHL* DLL* SDFL* ICG* DFFASRHQN*}
 set setup_margin 0.0
 

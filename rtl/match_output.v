@@ -99,12 +99,10 @@ module match_output #(
   // Beats for both skip decisions
   // skip_first is the latest of the stage's decisions, so the beat, its count and its list
   // end are cut for both of its values, and it only selects between the two.
-  function [128:0] cut_beat;
+  function [83:0] cut_beat;
     input [3:0]   first;
     input [3:0]   total;
     input [159:0] source;
-    input         block_last;
-    input [13:0]  position;
     reg   [3:0]   left;
     reg           ends;
     reg   [2:0]   size;
@@ -122,27 +120,29 @@ module match_output #(
             packed[20*i +: 20] = {source[20*j +: 14], source[20*j+14 +: 6]};
         end
       end
-      cut_beat = {ends, 29'd0, packed, ends && block_last, ends, size, position};
+      cut_beat = {ends, size, packed};
     end
   endfunction
 
-  wire [3:0]   sent;
-  wire [3:0]   start_keep;
-  wire [3:0]   start_skip;
-  wire [128:0] cut_keep;
-  wire [128:0] cut_skip;
-  wire [128:0] cut;
-  wire         list_end;
-  wire [127:0] beat;
+  // Both cuts are kept as nets, so that synthesis leaves skip_first one select from the
+  // beat instead of folding it deep into the slot logic.
+  wire [3:0]             sent;
+  wire [3:0]             start_keep;
+  wire [3:0]             start_skip;
+  (* keep *) wire [83:0] cut_keep;
+  (* keep *) wire [83:0] cut_skip;
+  wire [83:0]            cut;
+  wire                   list_end;
+  wire [127:0]           beat;
 
   assign sent = {1'b0, second_beat, 2'b00};
   assign start_keep = sent + {2'b00, skip_second, 1'b0};
   assign start_skip = sent + {2'b00, skip_second, !skip_second};
-  assign cut_keep = cut_beat(start_keep, count, listed, last, pos);
-  assign cut_skip = cut_beat(start_skip, count, listed, last, pos);
+  assign cut_keep = cut_beat(start_keep, count, listed);
+  assign cut_skip = cut_beat(start_skip, count, listed);
   assign cut = skip_first ? cut_skip : cut_keep;
-  assign list_end = cut[128];
-  assign beat = cut[127:0];
+  assign list_end = cut[83];
+  assign beat = {29'd0, cut[79:0], list_end && last, list_end, cut[82:80], pos};
 
   // Beat handshake
   // The stage takes a list only when it is empty, a cycle after the last beat of the one
