@@ -226,14 +226,42 @@ def coverage_faults(rects, outline):
 
 # Pins by edge
 
-def edge_of(rect, die_edges):
+def edge_of(rect, die_edges, reach=0):
+    """The die edge that a pin shape touches, or stops short of by at most reach."""
     layer, x1, y1, x2, y2 = rect
     for name, (ex1, ey1, ex2, ey2) in die_edges.items():
-        if ex1 == ex2 and (x1 == ex1 or x2 == ex1) and ey1 <= y1 and y2 <= ey2:
+        if ex1 == ex2 and ey1 <= y1 and y2 <= ey2 and (0 <= ex1 - x2 <= reach or 0 <= x1 - ex1 <= reach):
             return name
-        if ey1 == ey2 and (y1 == ey1 or y2 == ey1) and ex1 <= x1 and x2 <= ex2:
+        if ey1 == ey2 and ex1 <= x1 and x2 <= ex2 and (0 <= ey1 - y2 <= reach or 0 <= y1 - ey1 <= reach):
             return name
     return None
+
+
+def access_channels(pins, die_edges, reach, spacing):
+    """By layer, the channels that the abstract must leave open from each pin
+    that stops short of a die edge to that edge."""
+    channels = defaultdict(list)
+    for pin in pins.values():
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            for ex1, ey1, ex2, ey2 in die_edges.values():
+                if ey1 == ey2 and ex1 <= x1 and x2 <= ex2 and 0 < ey1 - y2 <= reach:
+                    channels[layer].append((x1 - spacing, y1, x2 + spacing, ey1))
+                elif ey1 == ey2 and ex1 <= x1 and x2 <= ex2 and 0 < y1 - ey1 <= reach:
+                    channels[layer].append((x1 - spacing, ey1, x2 + spacing, y2))
+                elif ex1 == ex2 and ey1 <= y1 and y2 <= ey2 and 0 < ex1 - x2 <= reach:
+                    channels[layer].append((x1, y1 - spacing, ex1, y2 + spacing))
+                elif ex1 == ex2 and ey1 <= y1 and y2 <= ey2 and 0 < x1 - ex1 <= reach:
+                    channels[layer].append((ex1, y1 - spacing, x2, y2 + spacing))
+    return channels
+
+
+def subtract(rect, hole):
+    left, bottom, right, top = rect
+    hl, hb, hr, ht = max(hole[0], left), max(hole[1], bottom), min(hole[2], right), min(hole[3], top)
+    if hl >= hr or hb >= ht:
+        return [rect]
+    parts = [(left, bottom, right, hb), (left, ht, right, top), (left, hb, hl, ht), (hr, hb, right, ht)]
+    return [part for part in parts if part[0] < part[2] and part[1] < part[3]]
 
 
 def die_edge_names(die):
@@ -270,14 +298,14 @@ def bus_ranges(names):
     return parts + sorted(singles)
 
 
-def pin_table(units, die, pins):
+def pin_table(units, die, pins, reach):
     """Signal ports grouped by bus, with their edge, layer, span and shape."""
     edges = die_edge_names(die)
     groups = defaultdict(list)
     for name, pin in pins.items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
-        places = {(edge_of(shape, edges), shape[0]) for shape in pin["shapes"]}
+        places = {(edge_of(shape, edges, reach), shape[0]) for shape in pin["shapes"]}
         if len(places) != 1 or None in next(iter(places)):
             raise FormatError(f"pin {name} is not on one die edge")
         edge, layer = next(iter(places))
@@ -303,12 +331,16 @@ def main():
     parser.add_argument("--tech", help="technology LEF, whose routing layers must all be blocked")
     parser.add_argument("--macro", default="fife_mf")
     parser.add_argument("--pin-table", action="store_true", help="print the signal pins by edge and layer")
+    parser.add_argument("--access-reach", type=float, default=0.2,
+                        help="largest gap, in um, between a pin and its die edge")
+    parser.add_argument("--access-spacing", type=float, default=0.0,
+                        help="blockage kept clear on either side of a pin's access channel, in um")
     args = parser.parse_args()
 
     try:
         units, die, def_pins = read_def(args.def_path)
         if args.pin_table:
-            for row in pin_table(units, die, def_pins):
+            for row in pin_table(units, die, def_pins, round(args.access_reach * units)):
                 print("{}\t{}\t{}\t{}\t{:.3f}\t{:.3f}\t{}".format(*row))
             return
         if not args.lef or not args.tech:
@@ -341,8 +373,13 @@ def main():
     for layer in routing_layers:
         if layer not in macro["obs"]:
             faults.append(f"no blockage on routing layer {layer}")
+    channels = access_channels(def_pins, die_edge_names(die), round(args.access_reach * units),
+                               round(args.access_spacing * units))
     for layer, rects in sorted(macro["obs"].items()):
-        for kind, x0, y0, x1, y1 in coverage_faults(rects, outline)[:5]:
+        expected = outline
+        for hole in channels.get(layer, []):
+            expected = [part for rect in expected for part in subtract(rect, hole)]
+        for kind, x0, y0, x1, y1 in coverage_faults(rects, expected)[:5]:
             where = f"({x0 / units:g} {y0 / units:g}) to ({x1 / units:g} {y1 / units:g})"
             if kind == "open":
                 faults.append(f"{layer}: die area {where} not blocked")

@@ -40,7 +40,8 @@ handoff-check: handoff-check-abstract handoff-check-macro handoff-check-notch ha
 handoff-check-abstract: $(HANDOFF_CHECK_DIR)/$(TOP).lef $(HANDOFF_DEF) checks/abstract_check.py
 	@mkdir -p $(HANDOFF_CHECK_LOGS)
 	$(call handoff_check_run,abstract,$(PYTHON_EXE) checks/abstract_check.py --def $(HANDOFF_DEF) \
-	    --lef $(HANDOFF_CHECK_DIR)/$(TOP).lef --tech $(firstword $(KIT_LEFS)),abstract check:)
+	    --lef $(HANDOFF_CHECK_DIR)/$(TOP).lef --tech $(firstword $(KIT_LEFS)) \
+	    --access-spacing $(HANDOFF_ACCESS_SPACING),abstract check:)
 
 handoff-check-macro: $(addprefix $(HANDOFF_CHECK_DIR)/$(TOP),.lef .slow.lib .fast.lib) \
         checks/handoff_macro.tcl checks/handoff_top.v $(LAYOUT_COMMON)

@@ -245,7 +245,8 @@ if {[catch {
 
     # Scan chains
     # A chain is followed from scan_in[k] along SI pins. Between a QN and the
-    # next SI there may be buffers and inverters from repair.
+    # next SI there may be buffers and inverters from repair, clock-class
+    # inverters (CKINVDC) among them.
     set flops {}
     set synchronisers 0
     set plain {}
@@ -286,7 +287,7 @@ if {[catch {
                 set master [[$inst getMaster] getName]
                 if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                     lappend next_flops $inst
-                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                             lappend pending [$out getNet]

@@ -206,7 +206,7 @@ load enable is clock gated, the age matrix is held between the two pairs of chai
 arbiters, the spare mix gained strong buffers, the clock rules were tightened and
 the match pins were set back from the notch. A reviewer who had only the
 requirements, the plan and the interface specification worked cases through these
-changes. Run r07 is the first full run of the changed base.
+changes. Run r08 is the first full run of the changed base.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ changes. Run r07 is the first full run of the changed base.
      - Each SRAM's clock buffer is picked by the larger miss of the two corners,
        as a share of each corner's spread, and the route stage moves any SRAM
        still outside the window on the routed tree.
-     - the clock check on the routed base at both corners (r07)
+     - the clock check on the routed base at both corners (r08)
    * - R21
      - serious
      - The trial on the placed base can pass with 30 ps while the routed change
@@ -251,7 +251,7 @@ changes. Run r07 is the first full run of the changed base.
        tried.
      - The trial also reports fast-corner hold through the change. The routed
        change is timed again in stepping B's own sign-off, which decides.
-     - ``make eco-trial`` (r07), and stepping B's whole sign-off run
+     - ``make eco-trial`` (r08), and stepping B's whole sign-off run
    * - R22
      - serious
      - With the match pins 96 nm inside the outline, a parent router must reach
@@ -259,7 +259,7 @@ changes. Run r07 is the first full run of the changed base.
      - The integration notes state the setback. The hand-off check routes a
        parent's registers in the notch to ``m_valid`` and ``m_ready`` through the
        hand-off LEF.
-     - ``make handoff-check`` (r07), for two of the 130 pins
+     - ``make handoff-check`` (r08), for two of the 130 pins
    * - R23
      - minor
      - The table of free-clock groups had no row for the match output's pointer,
@@ -283,20 +283,20 @@ changes. Run r07 is the first full run of the changed base.
      - The spare cluster table left out the strong buffers, and the share was
        given against an early area estimate.
      - Table row and cluster area added, share taken from the placed design.
-     - the spare check (r07)
+     - the spare check (r08)
    * - R27
      - minor
      - The far rule's gate list was incomplete (the distance test needs
        ``d[13] | (d[12] & |d[11:0])``, and the reset gate and repeaters were not
        counted).
      - Full list and count, about 18 cells, in the plan.
-     - the change's cell count (r07)
+     - the change's cell count (r08)
    * - R28
      - minor
      - The distance from the age matrix to the arbiters was given without saying
        where the arbiters sit.
      - The plan states the arbiters' regions at the strips' south end.
-     - ``make eco-trial`` (r07)
+     - ``make eco-trial`` (r08)
    * - R29
      - minor
      - Stale figures: the ``m_ready`` budget still named 260 load enables, the

@@ -23,12 +23,13 @@ synthesis then drives by one inverter from the QN pin of the bank's own
 to the matching age matrix register. Without the kept net, every grant gate that
 reads a ``rotate_order`` pin (up to 24 a bit and bank) would have to be moved.
 
-The four arbiters lie in two pairs, banks 2 and 3 beside the age matrix and banks 0
-and 1 about 75 um west of it. Each order bit's QN drives two spare buffers: one at
-the centre of the near pair, and one beside the register that drives the long wire
-to the far pair. That is 12 BUFx2 in all. The path from the age matrix through an
-arbiter into the chain loop still misses setup by 35 ps at SS (r06); a first
-version with one buffer a bit, at the centre of all four arbiters, missed by 80 ps.
+The four arbiters lie in two pairs, one in each walker channel, and the base holds
+the age matrix between them, south of the chain strips. The base also gives each
+order register SDFHx4 and a buffer of its own for its crossbar loads, so that its QN
+carries little more than the scan link. Each order bit's QN drives one spare BUFx6f
+from the two clusters beside the age matrix, which drives that bit's inverters in
+all four arbiters. That is 6 BUFx6f in all. On the r06 base, with the age matrix
+beside one pair and 12 BUFx2, the routed change missed setup by 35 ps at SS.
 
 Far rule
 --------
@@ -87,7 +88,8 @@ Spare cells
 -----------
 
 A spare cluster holds three each of NAND2x1, NAND3x1, NOR2x1, NOR4xp25, AOI22x1,
-AO22x1 and INVx1, BUFx2 buffers, tie cells and one SDFHx1. The far rule is mapped by
+AO22x1 and INVx1, BUFx2 buffers, tie cells and one SDFHx1, and the clusters in the
+walker channels and beside the age matrix also three BUFx6f. The far rule is mapped by
 hand onto these types. Whether the mapped gates equal the patched RTL is left to the
 equivalence and RTL checks of the stepping-B sign-off, which compare the changed
 layout's netlist with the patched RTL and its synthesis.
@@ -95,69 +97,62 @@ layout's netlist with the patched RTL and its synthesis.
 =========  ================  ==========
 Cell       Oldest grant      Far rule
 =========  ================  ==========
+BUFx6f     6
 SDFHx1                       1
 NOR4xp25                     5
 NAND3x1                      1
-NAND2x1                      1
+NAND2x1                      2
 NOR2x1                       1
-AOI22x1                      1
-AO22x1                       2
-INVx1                        1
-BUFx2      12                4
-total      12                17
+AO22x1                       3
+INVx1                        2
+BUFx2                        5
+total      6                 20
 =========  ================  ==========
 
-The far rule's cells are:
+The counts are those of the trial on the placed base (r08). The far rule's cells
+are:
 
 - the load mux, ``AO22(cfg_load, intake QN, ~cfg_load, flop QN)``, with one inverter
   for ``~cfg_load``, and ``NOR2(rst, mux)`` into the flop's D pin; the flop's QN is
   low while the rule is on
-- four BUFx2 in a row that carry the flop's QN to the match output
-- three NOR4 and a NAND3 for ``|d[11:0]``, and ``near = AOI22(d[12], |d[11:0], d[13], d[13])``,
-  which is high for a distance of 4,096 or less
-- ``rule_short = NOR4(repeated QN, l[0], l[1], l[3])``, high with the rule on and length
-  bits 0, 1 and 3 low
-- ``NAND2(first_listed, l[2])`` and ``far_listed = NOR4(near, l[4], l[5], that NAND2)``,
-  high for a listed first entry with length bit 2 set, bits 4 and 5 low and a
-  distance beyond 4,096
-- ``AO22(skip_first, skip_first, rule_short, far_listed)``, which ORs the term into
-  ``skip_first`` and takes over its two loads
+- BUFx2 repeaters, about every 80 um, that bring ``cfg_load``, ``rst`` and the
+  insert's ``intake_data[32]`` QN from their nearest copies to the flop
+- three NOR4 and a NAND3 for ``|d[11:0]``, and ``far = AO22(d[13], d[13], d[12], |d[11:0])``
+- ``rule_short = NOR4(flop QN, l[0], l[1], l[3])``, ``NAND2(first_listed, l[2])``,
+  ``NOR4(l[4], l[5], that NAND2)`` with its fourth input left on the tie, and a NAND2
+  and an inverter that join them into ``four``, high with the rule on and a listed
+  first entry of length 4
+- ``AO22(skip_first, skip_first, four, far)``, which ORs the term into ``skip_first``
+  and takes over its one load, the base's buffer in front of the beat selects
 
-The flop and its load mux are taken from the spare cluster beside the insert's
-``intake_data[32]`` register, and tap the copies of ``cfg_load`` and ``rst`` (nets
-that buffers drive from them) with a pin nearest that cluster. Only the flop's QN,
-which changes with a packet alone, runs the 330 um to the match output, repeated by
-four spare BUFx2, the first beside the flop and the others a quarter of the way
-apart; the other gates are taken beside the gate that drives ``skip_first``. With
-all the cells beside the match output, the taps from the insert broke the slew
-limit at 12 pins, and with the flop beside the insert but its QN unrepeated, at 6.
-
-The change uses 17 cells, under the 30 that each change may take.
+The flop and its mux are taken beside the match output, and the term's gates beside
+the gate that drives ``skip_first``. The distance bits, which arrive last, pass one
+NOR4, the NAND3 and two AO22.
 
 Timing of the far rule
 ----------------------
 
-The term is ORed into ``skip_first`` after the output's list mux, and the beat's
-start, slots and list end follow from ``skip_first`` in the same cycle. At SS,
-``first_distance`` leaves that mux 0.90 ns into the cycle, later than
-``skip_first`` must be ready, so no mapping onto spare gates can meet the clock:
-the changed layout misses by 558 ps at SS and 78 ps at TT (r06). The patched RTL met
-the clock in synthesis only because synthesis could restructure the whole output.
-A base that is to take this change in metal needs the decision earlier, for
-example a kept far flag per list, written with the list's first entry.
-The base RTL now registers the selected list in a one-entry stage ahead of the
-skip, so the kept nets come from that stage's flops beside the output. The figures
-above are those of r06, and the change has not yet been made and timed on a layout
-of the new base.
+On the r06 base the term followed the output's list mux, whose distance bits left
+it 0.90 ns into the cycle at SS, and the changed layout missed by 558 ps. The base
+now registers the selected list in a stage whose flops drive ``first_length``,
+``first_distance`` and ``first_listed``, cuts each beat for both values of
+``skip_first`` so that ``skip_first`` only selects, loads the stage only when it is
+empty so that no clock gate's enable waits for the skip, and gives ``skip_first`` a
+single buffered load. In the trial on the placed base (r08) the far rule keeps
+36.3 ps of setup slack at SS, from the stage's ``entries`` through the term to the
+output buffer's data.
 
 Layout
 ------
 
 ``oldest_grant.tcl`` and ``far_candidate.tcl`` make the two changes on a copy of the
-routed base, and ``base_xor.py`` holds the result to the base through M1 and V0.
+routed base, and ``base_xor.py`` holds the result to the base through M1 and V0. The
+same scripts, with ``ECO_TRIAL`` set, make each change on a copy of the placed base
+after its clock tree and time it on placement estimates (``make eco-trial``, which
+fails under 30 ps of setup slack at SS). Both share ``common.tcl``.
 Each script stops before any edit when a net that it taps is missing, so that a
 change is made whole or not at all. The base flow holds the 24 ``grant_priority``
-nets and the 22 match-output nets from repair, and the net check runs on the final
+nets, the 22 match-output nets and ``cfg_load`` from repair, and the net check runs on the final
 netlist as well as on the synthesized one. The runs in ``runs/`` give the cells that
 each layout used.
 

@@ -7,6 +7,10 @@ blockage rectangle that covers the whole box is replaced by the rectangles of
 the die polygon that the DEF gives, and any other blockage is clipped to them.
 Coordinates are written on the DEF's grid, so the rectangles meet the DEF's
 die edges exactly.
+
+A pin that stops short of the die edge (the match pins at the notch) gets an
+access channel through its layer's blockage, from the pin to the edge and a
+spacing wider than the pin on either side, so that a parent can reach it.
 """
 
 import argparse
@@ -63,6 +67,46 @@ def rectangles(polygon):
     return merged
 
 
+def subtract(rect, hole):
+    """The parts of rect outside hole, as rectangles."""
+    left, bottom, right, top = rect
+    hl, hb, hr, ht = max(hole[0], left), max(hole[1], bottom), min(hole[2], right), min(hole[3], top)
+    if hl >= hr or hb >= ht:
+        return [rect]
+    parts = [(left, bottom, right, hb), (left, ht, right, top), (left, hb, hl, ht), (hr, hb, right, ht)]
+    return [part for part in parts if part[0] < part[2] and part[1] < part[3]]
+
+
+def access_channels(pin_rects, polygon, reach, spacing):
+    """Channels from pins that stop short of a die edge to that edge, by layer."""
+    edges = []
+    for index, (x0, y0) in enumerate(polygon):
+        x1, y1 = polygon[(index + 1) % len(polygon)]
+        edges.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    channels = {}
+    for layer, left, bottom, right, top in pin_rects:
+        for ex0, ey0, ex1, ey1 in edges:
+            if ey0 == ey1 and ex0 <= left and right <= ex1:
+                if any(value == ey0 for value in (bottom, top)):
+                    break
+                if 0 < ey0 - top <= reach:
+                    channels.setdefault(layer, []).append((left - spacing, bottom, right + spacing, ey0))
+                    break
+                if 0 < bottom - ey0 <= reach:
+                    channels.setdefault(layer, []).append((left - spacing, ey0, right + spacing, top))
+                    break
+            if ex0 == ex1 and ey0 <= bottom and top <= ey1:
+                if any(value == ex0 for value in (left, right)):
+                    break
+                if 0 < ex0 - right <= reach:
+                    channels.setdefault(layer, []).append((left, bottom - spacing, ex0, top + spacing))
+                    break
+                if 0 < left - ex0 <= reach:
+                    channels.setdefault(layer, []).append((ex0, bottom - spacing, right, top + spacing))
+                    break
+    return channels
+
+
 def clip(rect, piece):
     left, bottom = max(rect[0], piece[0]), max(rect[1], piece[1])
     right, top = min(rect[2], piece[2]), min(rect[3], piece[3])
@@ -74,6 +118,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--access-reach", type=float, default=0.2,
+                        help="largest gap, in um, between a pin and the die edge that gets a channel")
+    parser.add_argument("--access-spacing", type=float, required=True,
+                        help="blockage kept clear on either side of a channel, in um")
     args = parser.parse_args()
 
     units, polygon = die_polygon(args.def_path)
@@ -90,9 +138,33 @@ def main():
     def rect_line(indent, rect):
         return f"{indent}RECT {' '.join(micron(value) for value in rect)} ;\n"
 
+    # Pin shapes, for the access channels
+    pin_rects = []
+    layer = None
+    in_pin = False
+    with open(args.lef) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["PIN"]:
+                in_pin = True
+            elif words[:1] == ["OBS"]:
+                in_pin = False
+            elif in_pin and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif in_pin and words[:1] == ["RECT"]:
+                pin_rects.append((layer, *(round(float(value) * units) for value in words[1:5])))
+    channels = access_channels(pin_rects, polygon, round(args.access_reach * units),
+                               round(args.access_spacing * units))
+
+    def cut(rects, layer):
+        for hole in channels.get(layer, []):
+            rects = [part for rect in rects for part in subtract(rect, hole)]
+        return rects
+
     replaced = 0
     clipped = 0
     in_obs = False
+    layer = None
     lines = []
     with open(args.lef) as handle:
         for line in handle:
@@ -101,15 +173,17 @@ def main():
                 in_obs = True
             elif in_obs and stripped == "END":
                 in_obs = False
+            if in_obs and stripped.split()[:1] == ["LAYER"]:
+                layer = stripped.split()[1]
             match = re.match(r"(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
             if in_obs and match:
                 values = tuple(round(float(value) * units) for value in match.group(2, 3, 4, 5))
                 if values == box:
-                    lines.extend(rect_line(match.group(1), piece) for piece in pieces)
+                    lines.extend(rect_line(match.group(1), piece) for piece in cut(pieces, layer))
                     replaced += 1
                     continue
                 parts = [clip(values, piece) for piece in pieces]
-                parts = [part for part in parts if part]
+                parts = cut([part for part in parts if part], layer)
                 if parts != [values]:
                     lines.extend(rect_line(match.group(1), part) for part in parts)
                     clipped += 1
@@ -122,7 +196,8 @@ def main():
         sys.exit("lef outline: no blockage covers the whole box, nothing to cut")
     with open(args.out, "w") as handle:
         handle.writelines(lines)
-    print(f"lef outline: {replaced} blockages cut to {len(pieces)} rectangles of the die, {clipped} clipped")
+    print(f"lef outline: {replaced} blockages cut to {len(pieces)} rectangles of the die, {clipped} clipped, "
+          f"{sum(len(holes) for holes in channels.values())} pin access channels")
 
 
 if __name__ == "__main__":
