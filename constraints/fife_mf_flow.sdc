@@ -47,10 +47,12 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Reset
 # rst_n is asynchronous and, with test_mode at 0, enters only the first
 # synchroniser flop, which retimes both its edges. It gets a bound of one
-# period to that flop in place of a clocked budget, and no hold check,
-# because its source is not timed against clk.
+# period to that flop in place of a clocked budget. Shift mode times it as
+# an input against scan_clk with a minimum of 0 at the registers' mean
+# arrival, so it gets the same minimum here: without it hold repair never saw
+# the synchroniser, whose clock arrives late, and shift missed hold by 19 ps.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

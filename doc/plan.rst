@@ -911,11 +911,11 @@ and V0, stays as in the base.
    register. A spare scan flop beside the match output loads it with the base's
    own setting enable, both brought from the insert by spare repeaters, through an
    AO22 with an inverter in place of the mux that the kit lacks and a NOR2 that
-   clears it with the internal reset. Seven more spare gates (three NOR4 and a
-   NAND3 for the distance test ``d[13] | (d[12] & |d[11:0])``, a length-of-4
-   detect in two gates, and the AO22 join) make the output skip a list's first
-   entry also when it has length 4 and distance above 4,096. With the repeaters
-   that is about 18 cells, against the 30 allowed. The term starts from the output's list stage, whose
+   clears it with the internal reset. Twelve more spare gates (three NOR4, a
+   NAND3 and an AO22 for the distance test ``d[13] | (d[12] & |d[11:0])``, six
+   for the length-of-4 detect, and the AO22 join) make the output skip a list's
+   first entry also when it has length 4 and distance above 4,096. With the
+   repeaters that is about 20 cells, against the 30 allowed. The term starts from the output's list stage, whose
    flops the base's own minimum-match skip reads. Settings change only when the
    pipeline is empty, so one flop is enough.
 

@@ -99,13 +99,13 @@ Cell       Oldest grant      Far rule
 =========  ================  ==========
 BUFx6f     6
 SDFHx1                       1
-NOR4xp25                     5
-NAND3x1                      1
-NAND2x1                      2
-NOR2x1                       1
+NOR4xp25                     4
+NAND3x1                      2
+NAND2x1                      1
+NOR2x1                       2
 AO22x1                       3
-INVx1                        2
-BUFx2                        5
+INVx1                        3
+BUFx2                        4
 total      6                 20
 =========  ================  ==========
 
@@ -118,10 +118,9 @@ are:
 - BUFx2 repeaters, about every 80 um, that bring ``cfg_load``, ``rst`` and the
   insert's ``intake_data[32]`` QN from their nearest copies to the flop
 - three NOR4 and a NAND3 for ``|d[11:0]``, and ``far = AO22(d[13], d[13], d[12], |d[11:0])``
-- ``rule_short = NOR4(flop QN, l[0], l[1], l[3])``, ``NAND2(first_listed, l[2])``,
-  ``NOR4(l[4], l[5], that NAND2)`` with its fourth input left on the tie, and a NAND2
-  and an inverter that join them into ``four``, high with the rule on and a listed
-  first entry of length 4
+- ``rule_short = NOR4(flop QN, l[0], l[1], l[3])``, ``NAND2(first_listed, l[2])``
+  and an inverter, ``NOR2(l[4], l[5])``, and a NAND3 and an inverter that join the
+  three into ``four``, high with the rule on and a listed first entry of length 4
 - ``AO22(skip_first, skip_first, four, far)``, which ORs the term into ``skip_first``
   and takes over its one load, the base's buffer in front of the beat selects
 

@@ -143,12 +143,14 @@ set any_low [gate NAND3x1_ASAP7_75t_R [list A $low B $middle C $high]]
 set far [gate AO22x1_ASAP7_75t_R [list A1 $d(13) A2 $d(13) B1 $d(12) B2 $any_low]]
 
 # Listed first entry of 4 bytes, with the rule on
-# rule on with length bits 0, 1 and 3 low, and a listed entry with bit 2 set
-# and bits 4 and 5 low. The second NOR4 keeps its fourth input on the tie.
+# The rule flop's QN and length bits 0, 1 and 3 go into the one NOR4, which
+# the slow flop alone can pass late. first_listed, which the base takes from
+# the count through an OR tree, passes a NAND2, an inverter and the NAND3.
 set rule_short [gate NOR4xp25_ASAP7_75t_R [list A $rule_qn B $l(0) C $l(1) D $l(3)]]
-set not_listed_four [gate NAND2x1_ASAP7_75t_R [list A $first_listed B $l(2)]]
-set listed_four [gate NOR4xp25_ASAP7_75t_R [list A $l(4) B $l(5) C $not_listed_four]]
-set not_four [gate NAND2x1_ASAP7_75t_R [list A $rule_short B $listed_four]]
+set not_listed_two [gate NAND2x1_ASAP7_75t_R [list A $first_listed B $l(2)]]
+set listed_two [gate INVx1_ASAP7_75t_R [list A $not_listed_two]]
+set below_sixteen [gate NOR2x1_ASAP7_75t_R [list A $l(4) B $l(5)]]
+set not_four [gate NAND3x1_ASAP7_75t_R [list A $rule_short B $below_sixteen C $listed_two]]
 set four [gate INVx1_ASAP7_75t_R [list A $not_four]]
 
 # Join into skip_first

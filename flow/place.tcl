@@ -8,18 +8,21 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set out $::env(STAGE_OUT)
 
-# Age matrix outputs held from repair, which would otherwise load the
-# order registers' QN again (global placement buffered them)
+# Age matrix output buffers held from repair, which would otherwise remove
+# them and load the order registers' QN again. The QN nets stay free, since
+# the scan link on each needs its hold repair.
+# skip_first's buffer is held at its size for the same reason: repair had
+# taken it down to BUFx2 and put three inverter levels behind it.
 set block [ord::get_db_block]
 set held 0
 foreach inst [$block getInsts] {
-    if {[regexp {^u_age_matrix[./]order} [$inst getName]]} {
-        [[$inst findITerm QN] getNet] setDoNotTouch 1
+    if {[string match age_order_buffer* [$inst getName]] || [string match skip_first_buffer* [$inst getName]]} {
+        $inst setDoNotTouch 1
         incr held
     }
 }
-if {$held != 6} {
-    error "expected 6 age matrix order registers, found $held"
+if {$held != 7} {
+    error "expected 6 age matrix output buffers and the skip buffer, found $held"
 }
 
 # Legalise, then repair
