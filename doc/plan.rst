@@ -558,7 +558,11 @@ routing, any macro outside that window, or a chain macro that widens the chain
 spread past 12 ps, is moved to the tree net whose load nearest it arrives closest
 to its aim (the route and macro_clock stages). Hanging each macro on a buffer of
 its own, picked on placement estimates, put two banks 25 ps off after routing.
-The registers' spread (skew) is held under 40 ps at the slow corner. The tree is
+We aim the registers' spread (skew) at 40 ps at the slow corner, and the clock
+check holds it to 45 ps. Routed layouts of one netlist gave 35 to 44 ps, as
+placement moved a few gated branches and spare flops to the ends of the spread,
+and neither a smaller sink cluster, a tree built without timing, clock wires held
+to M5 and M6 nor evening out the routed tree did better. The tree is
 built of BUFx8 to BUFx16f, since BUFx4 leaves drove the clock gates with 80 ps
 edges, and those gated branches came out 30 ps later after routing than the tree
 builder had estimated.

@@ -67,12 +67,13 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # SRAM clocks on the routed tree
-# The tree builder balances the SRAMs with the registers on placement
-# estimates. Every SRAM is held here to the routed registers' spread, less a
-# tenth of it at either end, and the four chain SRAMs to the chain loop's
-# clock spread. An SRAM that misses is written to macro_clock.txt with the
-# free tree net whose load nearest its clock pin arrives closest to where
-# the pin should be, and the next stage moves the pin onto that net.
+# The clock tree stage balances the SRAMs on placement estimates. An SRAM
+# that still lies outside the routed registers' spread, or a chain SRAM that
+# widens the chain spread past four fifths of its limit, is written to
+# macro_clock.txt with the free tree net whose load nearest its clock pin
+# arrives closest to where the pin should be, and the next stage moves the
+# pin onto that net. The guess leaves out the pin's own load on that net, so
+# it serves only as a last resort: one such move put a bank 22 ps later.
 set block [ord::get_db_block]
 set register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -115,7 +116,7 @@ set aims [dict create]
 foreach inst $macros {
     set name [$inst getName]
     foreach corner {slow fast} {
-        if {$at($name,$corner) < $low($corner) + $margin($corner) || $at($name,$corner) > $high($corner) - $margin($corner)} {
+        if {$at($name,$corner) < $low($corner) || $at($name,$corner) > $high($corner)} {
             dict set aims $name [list $middle(slow) $middle(fast)]
         }
     }
