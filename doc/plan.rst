@@ -556,7 +556,7 @@ of that spread clear of either end, at both corners. The macros' clock pins are
 sinks of the tree like the registers', and the tree builder balances them. After
 routing, any macro outside that window, or a chain macro that widens the chain
 spread past 12 ps, is moved to the tree net whose load nearest it arrives closest
-to its aim (the route and macro_clock stages). Hanging each macro on a buffer of
+to its aim (the route and route_eco stages). Hanging each macro on a buffer of
 its own, picked on placement estimates, put two banks 25 ps off after routing.
 We aim the registers' spread (skew) at 40 ps at the slow corner, and the clock
 check holds it to 45 ps. Routed layouts of one netlist gave 35 to 44 ps, as

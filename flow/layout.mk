@@ -10,7 +10,7 @@ LAYOUT_COMMON := flow/settings.tcl
 OPENROAD      ?= openroad
 
 LAYOUT_STAGES := floorplan macros pins power scan_swap global_place spares scan_stitch place \
-    cts route macro_clock final
+    cts route route_eco final
 stage_db       = $(LAYOUT_DIR)/$(1)/$(TOP).odb
 
 # Stage inputs besides the script, the settings and the previous database
@@ -20,7 +20,7 @@ stage_extra_place        := $(LAYOUT_SDC)
 stage_extra_cts          := $(LAYOUT_SDC)
 stage_extra_route        := $(LAYOUT_SDC)
 stage_extra_final        := $(LAYOUT_SDC)
-stage_extra_macro_clock  := $(LAYOUT_DIR)/route/macro_clock.txt
+stage_extra_route_eco    := $(LAYOUT_DIR)/route/route_eco.txt
 
 # One stage
 # $(1) stage, $(2) database it reads (empty for the floorplan)
@@ -49,12 +49,12 @@ $(eval $(call layout_stage,scan_stitch,$(call stage_db,spares)))
 $(eval $(call layout_stage,place,$(call stage_db,scan_stitch)))
 $(eval $(call layout_stage,cts,$(call stage_db,place)))
 $(eval $(call layout_stage,route,$(call stage_db,cts)))
-# The route stage writes the SRAM clock moves with its database
-$(LAYOUT_DIR)/route/macro_clock.txt: $(call stage_db,route)
+# The route stage writes the edits of the route ECO with its database
+$(LAYOUT_DIR)/route/route_eco.txt: $(call stage_db,route)
 	@test -f $@
 
-$(eval $(call layout_stage,macro_clock,$(call stage_db,route)))
-$(eval $(call layout_stage,final,$(call stage_db,macro_clock)))
+$(eval $(call layout_stage,route_eco,$(call stage_db,route)))
+$(eval $(call layout_stage,final,$(call stage_db,route_eco)))
 
 # Placed views
 PLACED_DEF     := $(LAYOUT_DIR)/place/$(TOP).def

@@ -64,13 +64,14 @@ report_tns -max
 report_tns -min
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/worst_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $out/worst_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_output_to_variable violations {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts $violations
 
 # SRAM clocks on the routed tree
 # The clock tree stage balances the SRAMs on placement estimates. An SRAM
 # that still lies outside the routed registers' spread, or a chain SRAM that
 # widens the chain spread past four fifths of its limit, is written to
-# macro_clock.txt with the free tree net whose load nearest its clock pin
+# route_eco.txt with the free tree net whose load nearest its clock pin
 # arrives closest to where the pin should be, and the next stage moves the
 # pin onto that net. The guess leaves out the pin's own load on that net, so
 # it serves only as a last resort: one such move put a bank 22 ps later.
@@ -138,7 +139,7 @@ foreach corner {slow fast} {
     }
 }
 
-set moves [open $out/macro_clock.txt w]
+set moves [open $out/route_eco.txt w]
 dict for {name target} $aims {
     lassign $target aim(slow) aim(fast)
     set pin [[$block findInst $name] findITerm clk]
@@ -188,6 +189,37 @@ dict for {name target} $aims {
     }
     puts [format "macro clocks: %s at %.1f and %.1f ps moves to %s (%.0f%% of the spread off its aim)" \
         $name $at($name,slow) $at($name,fast) $best [expr {100 * $best_miss}]]
-    puts $moves [list $name clk $best]
+    puts $moves [list move $name clk $best]
+}
+
+# Slew on extracted wires
+# Repair at global route works on estimates, and a few long nets can still
+# miss the slew limit once extracted. Their drivers are written for the next
+# stage, which gives each the size two steps up in its family.
+set resized 0
+foreach line [split $violations \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst findITerm $pin] isInputSignal]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x(\d+)[a-z]*_(ASAP7_75t_\w+)$} $master -> kind drive flavour]} {
+        puts "route eco: $name ($master) misses the slew limit and is not a buffer or inverter"
+        continue
+    }
+    set sizes [dict get {BUF {2 3 4 5 6f 8 10 12 16f 24} INV {1 2 3 4 5 6 8 11 13}} $kind]
+    set index [lsearch -regexp $sizes "^${drive}\[a-z\]*\$"]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+        puts "route eco: $name ($master) misses the slew limit and has no larger size"
+        continue
+    }
+    set bigger [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]
+    puts $moves [list size $name ${kind}x${bigger}_$flavour]
+    puts "route eco: $name from $master to ${kind}x${bigger}_$flavour for its slew"
+    incr resized
 }
 close $moves
+puts "route eco: $resized drivers to resize"
