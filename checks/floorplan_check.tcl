@@ -12,7 +12,7 @@ set synchroniser_count 2
 set failures 0
 proc verdict {item passed figure} {
     global failures
-    puts [format "%-44s %-44s %s" $item $figure [expr {$passed ? "PASS" : "FAIL"}]]
+    puts [format "%-4s %-50s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $figure]
     if {!$passed} {
         incr failures
     }

@@ -10,7 +10,7 @@ set sample_step 0.5
 set failures 0
 proc verdict {item passed figure} {
     global failures
-    puts [format "%-44s %-50s %s" $item $figure [expr {$passed ? "PASS" : "FAIL"}]]
+    puts [format "%-4s %-50s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $figure]
     if {!$passed} {
         incr failures
     }
