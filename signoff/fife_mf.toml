@@ -104,3 +104,98 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.2]
 load_ff = 10
+
+# Faults in the own checks
+# Each damages one input of a check that the sign-off command does not run,
+# and runs that check's make target in the copy. A fault that reads the
+# layout is planted at a release only. Its command holds the stage database
+# behind that input as old (make -o), so that make takes the layout as built
+# and never starts a layout stage in a copy, even where the sources have
+# moved on since the layout was made.
+# The clock check has no fault here while it fails on the base (window bank
+# 7's SRAM clock at the fast corner), since a fault needs a clean pass.
+
+# Window bank 4's SRAM turned R90
+[[fault]]
+name = "turned_macro"
+build = "python3 tests/faults/damage.py turned_macro"
+command = "make layout-check THREADS=8 -o build/fife_mf/place/fife_mf.odb"
+says = "FAIL macro orientations R0, MX, MY or R180"
+release = true
+needs = ["build/fife_mf/place/fife_mf.def"]
+
+# m_valid moved off the notch to the south edge
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/damage.py moved_pin"
+command = "make layout-check THREADS=8 -o build/fife_mf/place/fife_mf.odb"
+says = "FAIL pins on their edges"
+release = true
+needs = ["build/fife_mf/place/fife_mf.def"]
+
+# Half of the rows gone, so the same cells fill twice the share of the L
+[[fault]]
+name = "lost_rows"
+build = "python3 tests/faults/damage.py lost_rows"
+command = "make layout-check THREADS=8 -o build/fife_mf/place/fife_mf.odb"
+says = "FAIL utilization of the whole L"
+release = true
+needs = ["build/fife_mf/place/fife_mf.def"]
+
+# A cell placed inside the halo of window bank 4's SRAM
+[[fault]]
+name = "cell_in_halo"
+build = "python3 tests/faults/damage.py cell_in_halo"
+command = "make layout-check THREADS=8 -o build/fife_mf/place/fife_mf.odb"
+says = "FAIL no row or cell in a keep-out"
+release = true
+needs = ["build/fife_mf/place/fife_mf.def"]
+
+# No spare cluster left in the west column of the west leg
+[[fault]]
+name = "spare_gap"
+build = "python3 tests/faults/damage.py spare_gap"
+command = "make layout-check THREADS=8 -o build/fife_mf/place/fife_mf.odb"
+says = "FAIL every row point within 20 um of a cluster"
+release = true
+needs = ["build/fife_mf/place/fife_mf.def"]
+
+# Every R-threshold gate swapped for its SLVT twin
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/damage.py slvt_swap"
+command = "make layout-check THREADS=8 -o build/fife_mf/place/fife_mf.odb"
+says = "FAIL SLVT cells"
+release = true
+needs = ["build/fife_mf/place/fife_mf.def"]
+
+# An M1 wire on m_valid, where stepping B could not reach it
+[[fault]]
+name = "m1_wire"
+build = "python3 tests/faults/damage.py m1_wire"
+command = "make route-check THREADS=8 -o build/fife_mf/final/fife_mf.odb"
+says = "pin_layer: m_valid: wire on M1"
+release = true
+needs = ["build/fife_mf/final/fife_mf.def"]
+
+# The output buffer's valid flag without reset, in the RTL and after synthesis
+[[fault]]
+name = "unreset_valid_rtl"
+patch = "tests/faults/unreset_valid.patch"
+command = "make reset-check-rtl THREADS=8"
+says = "m_valid is unknown after reset"
+
+[[fault]]
+name = "unreset_valid_netlist"
+patch = "tests/faults/unreset_valid.patch"
+command = "make reset-check-netlist THREADS=8"
+says = "m_valid is unknown after reset"
+
+# One scan flop's enable tied low, so its chain shifts unknown data
+[[fault]]
+name = "scan_enable_low"
+build = "python3 tests/faults/damage.py scan_enable_low"
+command = "make scan-check THREADS=8 -o build/fife_mf/place/fife_mf.odb"
+says = "scan shift: FAIL"
+release = true
+needs = ["build/fife_mf/place/fife_mf.v"]

@@ -114,3 +114,30 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.2]
 load_ff = 10
+
+# Faults in the own checks of stepping B
+# As in the base configuration, each damages one built file in the copy and
+# runs the check's make target there, at a release only, with the databases
+# behind its inputs held as old so that no layout is made in the copy.
+
+# skip_first renamed in the final base netlist, as a repair buffer would leave it
+[[fault]]
+name = "renamed_net"
+build = "python3 tests/faults/damage.py renamed_net"
+command = "make eco-check-nets THREADS=8 -o build/fife_mf/final/fife_mf.odb"
+says = "u_backend.u_match_output.skip_first: no net of this name"
+release = true
+needs = ["build/fife_mf/synth/fife_mf.v", "build/fife_mf/final/fife_mf.v"]
+
+# An M1 square over window bank 4's SRAM in the oldest grant's GDS, which the
+# check compares first
+[[fault]]
+name = "m1_shape"
+build = "python3 tests/faults/damage.py m1_shape"
+command = """make eco-layout-check THREADS=8 -o build/fife_mf/final/fife_mf.odb \
+    -o build/fife_mf_b/oldest_grant/fife_mf.odb -o build/fife_mf_b/far_candidate/fife_mf.odb \
+    -o build/fife_mf_b/both/fife_mf.odb"""
+says = "base_xor: FAIL, 0 placements and"
+release = true
+needs = ["build/fife_mf/place/fife_mf.def", "build/fife_mf/final/fife_mf.def", "build/fife_mf/final/fife_mf.gds",
+    "build/fife_mf_b/*/fife_mf.def", "build/fife_mf_b/*/fife_mf.gds"]
