@@ -112,8 +112,6 @@ load_ff = 10
 # behind that input as old (make -o), so that make takes the layout as built
 # and never starts a layout stage in a copy, even where the sources have
 # moved on since the layout was made.
-# The clock check has no fault here while it fails on the base (window bank
-# 7's SRAM clock at the fast corner), since a fault needs a clean pass.
 
 # Window bank 4's SRAM turned R90
 [[fault]]
@@ -190,6 +188,15 @@ name = "unreset_valid_netlist"
 patch = "tests/faults/unreset_valid.patch"
 command = "make reset-check-netlist THREADS=8"
 says = "m_valid is unknown after reset"
+
+# The buffer that clocks chain 0's SRAM swapped for the smallest hold buffer
+[[fault]]
+name = "slow_clock_buffer"
+build = "python3 tests/faults/damage.py slow_clock_buffer"
+command = "make clock-check THREADS=8 -o build/fife_mf/final/fife_mf.odb"
+says = "FAIL chain macro spread"
+release = true
+needs = ["build/fife_mf/final/fife_mf.def"]
 
 # One scan flop's enable tied low, so its chain shifts unknown data
 [[fault]]
