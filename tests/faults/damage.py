@@ -2,6 +2,7 @@
 """Deliberate test bugs: each damages one built file of a copy of the project."""
 
 import argparse
+import itertools
 import re
 import sys
 from collections import defaultdict
@@ -13,6 +14,7 @@ FINAL_NETLIST = "build/fife_mf/final/fife_mf.v"
 ECO_GDS = "build/fife_mf_b/oldest_grant/fife_mf.gds"
 
 BANK_4 = r"u_backend\.gen_bank\\\[4\\\]\.u_sram_window\.u_macro"
+M1_GDS = (19, 0)
 
 
 class Damage:
@@ -63,7 +65,7 @@ def moved_pin():
 def lost_rows():
     """Every second row taken out of the placed DEF, so the same cells fill twice the share."""
     layout = Damage(PLACED_DEF)
-    rows = iter(range(1_000_000))
+    rows = itertools.count()
     layout.replace(r"^ROW [^\n]*\n", lambda row: "" if next(rows) % 2 else row.group(0), count=0, flags=re.M)
     layout.save()
 
@@ -152,7 +154,7 @@ def m1_shape():
     layout.read(ECO_GDS)
     corner = kdb.DPoint(int(macro.group(1)) / 1000 + 5, int(macro.group(2)) / 1000 + 5)
     square = kdb.DBox(corner, corner + kdb.DVector(1, 1))
-    layout.top_cell().shapes(layout.layer(19, 0)).insert(square)
+    layout.top_cell().shapes(layout.layer(*M1_GDS)).insert(square)
     layout.write(ECO_GDS)
 
 
