@@ -68,9 +68,10 @@ proc nearest_copy {net x y} {
 }
 
 # A net brought to a place
-# The nearest copy is repeated by spare buffers about every 80 um from its
-# pin nearest the place, so that a long tap keeps its edges within the slew
-# limit.
+# The nearest copy is repeated by spare buffers, the first beside its pin
+# nearest the place and the others about every 70 um towards it, so that a
+# long tap neither slows the copy's own loads nor breaks the slew limit. With
+# the first buffer 80 um out, the intake register's QN missed the limit.
 proc bring {net x y} {
     set copy [nearest_copy $net $x $y]
     set start {}
@@ -84,9 +85,10 @@ proc bring {net x y} {
         }
     }
     lassign $start px py
-    set stages [expr {int($start_distance / double($::dbu) / 80.0)}]
-    for {set i 1} {$i <= $stages} {incr i} {
-        set fraction [expr {$i / double($stages + 1)}]
+    set length [expr {$start_distance / double($::dbu)}]
+    set stages [expr {$length < 20.0 ? 0 : int(ceil($length / 70.0))}]
+    for {set i 0} {$i < $stages} {incr i} {
+        set fraction [expr {$i / double($stages)}]
         set repeater [take_spare BUFx2_ASAP7_75t_R [expr {$px + ($x - $px) * $fraction}] \
             [expr {$py + ($y - $py) * $fraction}]]
         set repeated [odb::dbNet_create $::block eco_far_[$repeater getName]]
