@@ -289,7 +289,7 @@ changes. Run r08 is the first full run of the changed base.
      - The far rule's gate list was incomplete (the distance test needs
        ``d[13] | (d[12] & |d[11:0])``, and the reset gate and repeaters were not
        counted).
-     - Full list and count, about 20 cells, in the plan.
+     - Full list and count, 25 cells with the repeaters, in the plan.
      - the change's cell count (r08)
    * - R28
      - minor

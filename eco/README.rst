@@ -105,8 +105,8 @@ NAND2x1                      1
 NOR2x1                       2
 AO22x1                       3
 INVx1                        3
-BUFx2                        4
-total      6                 20
+BUFx2                        9
+total      6                 25
 =========  ================  ==========
 
 The counts are those of the trial on the placed base (r08). The far rule's cells
@@ -115,8 +115,9 @@ are:
 - the load mux, ``AO22(cfg_load, intake QN, ~cfg_load, flop QN)``, with one inverter
   for ``~cfg_load``, and ``NOR2(rst, mux)`` into the flop's D pin; the flop's QN is
   low while the rule is on
-- BUFx2 repeaters, about every 80 um, that bring ``cfg_load``, ``rst`` and the
-  insert's ``intake_data[32]`` QN from their nearest copies to the flop
+- BUFx2 repeaters that bring ``cfg_load``, ``rst`` and the insert's
+  ``intake_data[32]`` QN from their nearest copies to the flop, the first beside
+  the tapped pin and the others about every 70 um
 - three NOR4 and a NAND3 for ``|d[11:0]``, and ``far = AO22(d[13], d[13], d[12], |d[11:0])``
 - ``rule_short = NOR4(flop QN, l[0], l[1], l[3])``, ``NAND2(first_listed, l[2])``
   and an inverter, ``NOR2(l[4], l[5])``, and a NAND3 and an inverter that join the
@@ -138,8 +139,8 @@ now registers the selected list in a stage whose flops drive ``first_length``,
 ``skip_first`` so that ``skip_first`` only selects, loads the stage only when it is
 empty so that no clock gate's enable waits for the skip, and gives ``skip_first`` a
 single buffered load. In the trial on the placed base (r08) the far rule keeps
-36.3 ps of setup slack at SS, from the stage's ``entries`` through the term to the
-output buffer's data.
+68.7 ps of setup slack at SS, from the stage's ``entries`` through the term to the
+output buffer's data, and the routed change 80.2 ps.
 
 Layout
 ------

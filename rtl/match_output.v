@@ -106,21 +106,21 @@ module match_output #(
     reg   [3:0]   left;
     reg           ends;
     reg   [2:0]   size;
-    reg   [79:0]  packed;
+    reg   [79:0]  slots;
     integer       i;
     integer       j;
     begin
       left = total - first;
       ends = left <= 4'd4;
       size = ends ? left[2:0] : 3'd4;
-      packed = 80'd0;
+      slots = 80'd0;
       for (i = 0; i < 4; i = i + 1) begin
         for (j = 0; j < 8; j = j + 1) begin
           if ((first + i == j) && (i < size))
-            packed[20*i +: 20] = {source[20*j +: 14], source[20*j+14 +: 6]};
+            slots[20*i +: 20] = {source[20*j +: 14], source[20*j+14 +: 6]};
         end
       end
-      cut_beat = {ends, size, packed};
+      cut_beat = {ends, size, slots};
     end
   endfunction
 
