@@ -8,8 +8,8 @@ the west edge, the match output leaves at the notch's south edge, and clock, res
 and scan come in on the south edge. The block is fed from the engine's grid on its
 M9 straps and closes timing at 1.0 GHz on its own, so the parent sees only the
 ports, their budgets and the views listed below. These notes give what the parent
-must provide and may expect. Figures come from run r06, or from the hand-off views
-of its layout and their read-back, as each line says.
+must provide and may expect. Figures come from run r08, the base as it now stands,
+or from the hand-off views of its layout and their read-back, as each line says.
 
 Outline and notch
 -----------------
@@ -97,7 +97,7 @@ VSS   6.76 to 136.36    4        6.76 to 265.96    7     28
 VSS   179.56 to 309.16  4        6.76 to 93.16     3     12
 ====  ================  =======  ================  ====  ======
 
-The block was signed off at a static drop of 1.92% on VDD and 1.67% on VSS (r06),
+The block was signed off at a static drop of 2.05% on VDD and 1.64% on VSS (r08),
 against a limit of 3% per rail. That limit is the block's own share, measured
 from its M9 pins to every cell and macro pin, and the engine and chip grids must
 hold their drop within what the chip's budget leaves. The figure is an estimate,
@@ -117,9 +117,9 @@ Clocks and reset
 gives one of them to every flop and macro. In functional operation
 ``test_mode`` and ``scan_en`` must be held at 0, and ``scan_clk`` may be still.
 
-The block's own clock tree delay from the ``clk`` pin to its registers and macros
-is 276 to 368 ps at the slow corner and 175 to 229 ps at the fast corner, as the
-hand-off models of the r06 layout give it for a sharp edge at the pin. The parent's tree must
+The block's own clock tree delay from the ``clk`` pin to its registers is 341.9 to
+376.3 ps at the slow corner and 208.8 to 238.2 ps at the fast corner, as the clock
+check reads it on the extracted r08 layout, and the SRAMs lie within that spread. The parent's tree must
 balance its registers that talk to the block against that delay.
 
 ``rst_n`` is active low and asynchronous. Two flops on ``clk`` retime both its
@@ -190,8 +190,8 @@ every input and 10 fF on every output.
 
 Because the minimum delays count from the registers' clock, a parent register on
 the same ``clk`` pin that drives an input straight through does not hold. In the
-read-back's parent (``make handoff-check`` on the r06 layout), such a register
-into ``s_axis_tvalid`` missed hold by 118 ps at the slow corner and 109 ps at the
+read-back's parent (``make handoff-check`` on the r08 layout), such a register
+into ``s_axis_tvalid`` missed hold by 149 ps at the slow corner and 130 ps at the
 fast one.
 
 Match output
@@ -222,17 +222,17 @@ Every functional flop is on one of eight chains from ``scan_in[i]`` to
 ``scan_out[i]``, shifted on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1.
 ``scan_en`` also holds every clock gate open. The two reset synchroniser flops are
 off the chains, and in test mode ``rst_n`` has no effect on the chains while
-``scan_en`` is 1. The chains were read from the final netlist of r06 by the
+``scan_en`` is 1. The chains were read from the final netlist of r08 by the
 scan-shift check's tracer:
 
 ==========  =========  ==================================
 chains      flops      ``scan_out`` against ``scan_in``
 ==========  =========  ==================================
-0 to 4      1,466      same polarity
-5 to 7      1,465      inverted
+0           1,489      inverted
+1 to 7      1,488      same polarity
 ==========  =========  ==================================
 
-That is 11,725 flops, and one load takes 1,466 shifts (14.7 us at 100 MHz).
+That is 11,905 flops, and one load takes 1,489 shifts (14.9 us at 100 MHz).
 Stepping B has the same chains.
 
 Hand-off views
@@ -245,7 +245,7 @@ read them back. The abstract is compared with the DEF, the abstract and each
 Liberty model are linked and timed as a macro in a small parent, a parent routes
 two registers in the notch to the match handshake, and the netlist is timed in
 the timer with each SPEF and each mode's SDC. All of these passed on the views
-of the r06 base layout and of stepping B made on it.
+of the r08 base layout; on stepping B they last ran on the r06 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +285,8 @@ set of extraction rules, so both files come from that one set and differ only in
 the numbering of inner nodes. They are kept as two files so that a parent reads
 each corner's parasitics the same way on every kit.
 
-The timer's annotation report lists 2,302 driver pins without parasitics on the
-base and 2,274 on stepping B (read-back of the r06 layouts). None drives a load: they are the unused spare cells'
+The timer's annotation report lists 2,376 driver pins without parasitics on the
+r08 base (read-back of its layout). None drives a load: they are the unused spare cells'
 outputs, unused adder outputs and the SRAMs' unused ``rd_out[34]``. Every net
 with a load is annotated.
 
@@ -305,8 +305,7 @@ The sender controls the far rule, and the lists at the match output follow it.
 With the bit at 0, as the base expects it, the lists are the base's.
 
 The outline, pins, LEF, supply straps, scan chains and both modes' SDC are the
-same as the base's. The netlist, GDS, Liberty models and SPEF differ. Stepping B
-does not meet timing: its setup misses by 558 ps at the slow corner in the
-whole sign-off (r06), and its hand-off views carry that miss (592 ps at the slow
-corner in the read-back's timer), so they serve a parent's floorplan and wiring
-but not its timing closure.
+same as the base's. The netlist, GDS, Liberty models and SPEF differ. Made on the
+routed r08 base, stepping B keeps +80.2 ps of setup at the slow corner and
++4.2 ps of hold at the fast one by our own extraction of its layout, but it has
+not yet had a whole sign-off on that base, so its views are not yet signed off.

@@ -110,3 +110,12 @@ with extracted parasitics.
      - 
      - 
      - RTL unchanged
+   * - `r08 <r08_base_for_stepping_b.rst>`_
+     - f8fcdd7
+     - base rebuilt for stepping B, whole sign-off (SIGNOFF PASS); stepping B trialled and routed, not signed off
+     - +126.6
+     - 0
+     - +1.8
+     - 0
+     - 0 judged, 0 router markers
+     - 9,032 um2 cells, 98,988 um2 die

@@ -1,22 +1,22 @@
 name,figure,value
-fife_mf,bench_cycles,496343
-fife_mf,bench_mixed_mbps,197
-fife_mf,bench_steady_end_ns,388557
+fife_mf,bench_cycles,498286
+fife_mf,bench_mixed_mbps,192
+fife_mf,bench_steady_end_ns,388716
 fife_mf,bench_steady_start_ns,274
 fife_mf,bench_throughput_mbps,126
-fife_mf,cell_area_um2,8963.97
+fife_mf,cell_area_um2,9032
 fife_mf,core_area_um2,85844.3
 fife_mf,die_area_um2,98988.3
 fife_mf,excepted_endpoints,4
 fife_mf,exceptions,6
-fife_mf,hold_slack_ns,0.003725
+fife_mf,hold_slack_ns,0.00178
 fife_mf,max_delays_ns,1
 fife_mf,period_ns,1
-fife_mf,power_mw,88.5083
-fife_mf,setup_slack_ns,0.115991
-fife_mf,synth_cells,42826
-fife_mf,timed_endpoints,52415
-fife_mf,wire_length_um,837014
+fife_mf,power_mw,86.5008
+fife_mf,setup_slack_ns,0.12663
+fife_mf,synth_cells,41216
+fife_mf,timed_endpoints,53217
+fife_mf,wire_length_um,858649
 fife_mf_b,bench_cycles,498171
 fife_mf_b,bench_mixed_mbps,191
 fife_mf_b,bench_steady_end_ns,388557
