@@ -136,4 +136,4 @@ clean:
 
 FORCE:
 
-.PHONY: doc-picture tool-check synth sim equiv signoff-bench signoff-early-synth signoff-lock signoff-validate ci clean FORCE
+.PHONY: doc-picture tool-check synth sim equiv signoff signoff-bench signoff-early-synth signoff-lock signoff-validate ci clean FORCE
