@@ -52,6 +52,23 @@ DRC                                  clean on 198 of the die's 990 windows
 router markers                       0
 ===================================  ==========================================
 
+Clean checkout
+--------------
+
+In a clean clone (a fresh clone, pulled to 3c7fe55, with ``env -i`` and only the
+tools' paths), ``make gds THREADS=8`` built a final DEF with the same MD5 sum as
+the layout above (7260fc70...), and ``make signoff`` printed::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS fife_mf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its own checks followed: floorplan, spares and SLVT, routing layers, the
+stepping-B trial (+100.3 and +68.7 ps), the hand-off read-back, reset and scan
+shift passed, and the clock check failed on window bank 4 as below, so the run
+ended with exit 2. An earlier ``make signoff`` in that clone had done nothing but
+synthesis: the target shares its name with ``signoff/``, which the checkout had
+made newer than the GDS, and it was not declared phony.
+
 Before and after
 ----------------
 
