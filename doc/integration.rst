@@ -306,6 +306,7 @@ With the bit at 0, as the base expects it, the lists are the base's.
 
 The outline, pins, LEF, supply straps, scan chains and both modes' SDC are the
 same as the base's. The netlist, GDS, Liberty models and SPEF differ. Made on the
-routed r08 base, stepping B keeps +80.2 ps of setup at the slow corner and
-+4.2 ps of hold at the fast one by our own extraction of its layout, but it has
-not yet had a whole sign-off on that base, so its views are not yet signed off.
+routed r08 base, stepping B passed slack at every corner in its whole sign-off
+(+97.2 ps of setup at the slow corner, +1.8 ps of hold at the fast one), which
+ended SIGNOFF OPEN only on a frozen item that the notes in ``eco/`` explain. Its
+hand-off views were not rebuilt or read back on the r08 base.

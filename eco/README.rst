@@ -140,7 +140,9 @@ now registers the selected list in a stage whose flops drive ``first_length``,
 empty so that no clock gate's enable waits for the skip, and gives ``skip_first`` a
 single buffered load. In the trial on the placed base (r08) the far rule keeps
 68.7 ps of setup slack at SS, from the stage's ``entries`` through the term to the
-output buffer's data, and the routed change 80.2 ps.
+output buffer's data. Stepping B's whole sign-off on the routed r08 base passed
+slack at every corner, with +97.2 ps of setup at SS and +1.8 ps of hold at FF, and
+ended SIGNOFF OPEN only on its frozen item (r08).
 
 Layout
 ------

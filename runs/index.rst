@@ -112,10 +112,19 @@ with extracted parasitics.
      - RTL unchanged
    * - `r08 <r08_base_for_stepping_b.rst>`_
      - f8fcdd7
-     - base rebuilt for stepping B, whole sign-off (SIGNOFF PASS); stepping B trialled and routed, not signed off
+     - base rebuilt for stepping B, whole sign-off (SIGNOFF PASS), again from a clean clone
      - +126.6
      - 0
      - +1.8
      - 0
      - 0 judged, 0 router markers
      - 9,032 um2 cells, 98,988 um2 die
+   * - `r08 <r08_base_for_stepping_b.rst>`_
+     - 0f01845
+     - stepping B on the r08 base, whole sign-off (SIGNOFF OPEN on frozen)
+     - +97.2
+     - 0
+     - +1.8
+     - 0
+     - 0 judged
+     - 31 spare cells used

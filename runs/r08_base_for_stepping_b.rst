@@ -69,6 +69,32 @@ ended with exit 2. An earlier ``make signoff`` in that clone had done nothing bu
 synthesis: the target shares its name with ``signoff/``, which the checkout had
 made newer than the GDS, and it was not declared phony.
 
+Stepping B
+----------
+
+Both changes were made by their scripts on the routed base (``make eco-layout``),
+the oldest grant with 6 BUFx6f and the far rule with 25 cells, and ``make
+eco-layout-check`` found the base-layer XOR empty for each change alone and for
+both, with every signal wire off M1 but for landings on its own pins. Stepping B's
+whole sign-off (``signoff run signoff/fife_mf_b.toml -j 8 --record``, 44 minutes)
+printed::
+
+    PASS  bench        (the base runs and the far run)
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  frozen       7 of 8 items passed
+            fail layer/M1: 91 changes: _04341_ (VIA12 new at 46.251 18.477), ...
+    SIGNOFF OPEN fife_mf_b (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup slack is +97.2 ps at SS and hold +1.8 ps at FF. The frozen item stays a
+``tool:`` row in ``signoff/pending``: each of the 91 is a VIA12 whose landing moved
+along a pin of its own net, and the GDS XOR through M1 and V0 is empty. No base
+VIA12 was kept in place where a spare input moved from its tie to a new net; the
+router placed new landings.
+
 Before and after
 ----------------
 
@@ -81,7 +107,7 @@ Before and after
      - r08
    * - far rule, setup at SS
      - -558 ps, routed
-     - +68.7 ps in the trial, +80.2 ps routed (own extraction)
+     - +68.7 ps in the trial, +97.2 ps routed (sign-off, with the grant)
    * - oldest grant, setup at SS
      - -35 ps routed (-126 ps in the trial on that base)
      - +100.3 ps in the trial
@@ -177,10 +203,8 @@ What failed or was not checked
   markers in rules that stock blocks break too were not judged (the command's
   note). The SRAMs are black boxes with typical-only views, so their paths, power
   and drop are estimates.
-- Stepping B was made and routed on this base, and our own extraction of it gives
-  +80.2 ps of setup at SS and +4.2 ps of hold at FF with no slew miss; its
-  base-layer XOR and routing-layer checks pass. Its whole sign-off was not run on
-  this base.
+- Stepping B is not signed off: its whole run ended SIGNOFF OPEN on the frozen
+  item above. Its hand-off views were not rebuilt or read back on this base.
 - A first whole run on this layout stopped at every RTL reader: a variable of the
   beat cut was named ``packed``, a SystemVerilog keyword that synthesis and the
   simulator accepted. The rename left the synthesized netlist unchanged byte for

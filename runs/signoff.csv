@@ -17,21 +17,21 @@ fife_mf,setup_slack_ns,0.12663
 fife_mf,synth_cells,41216
 fife_mf,timed_endpoints,53217
 fife_mf,wire_length_um,858649
-fife_mf_b,bench_cycles,498171
-fife_mf_b,bench_mixed_mbps,191
-fife_mf_b,bench_steady_end_ns,388557
+fife_mf_b,bench_cycles,500306
+fife_mf_b,bench_mixed_mbps,186
+fife_mf_b,bench_steady_end_ns,388716
 fife_mf_b,bench_steady_start_ns,274
 fife_mf_b,bench_throughput_mbps,126
-fife_mf_b,cell_area_um2,8963.97
+fife_mf_b,cell_area_um2,9032
 fife_mf_b,core_area_um2,85844.3
 fife_mf_b,die_area_um2,98988.3
 fife_mf_b,excepted_endpoints,4
 fife_mf_b,exceptions,6
-fife_mf_b,hold_slack_ns,0.003725
+fife_mf_b,hold_slack_ns,0.001787
 fife_mf_b,max_delays_ns,1
 fife_mf_b,period_ns,1
-fife_mf_b,power_mw,88.5058
-fife_mf_b,setup_slack_ns,-0.558
-fife_mf_b,synth_cells,42581
-fife_mf_b,timed_endpoints,52417
-fife_mf_b,wire_length_um,838870
+fife_mf_b,power_mw,86.4979
+fife_mf_b,setup_slack_ns,0.097211
+fife_mf_b,synth_cells,41129
+fife_mf_b,timed_endpoints,53219
+fife_mf_b,wire_length_um,860298
