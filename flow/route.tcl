@@ -110,6 +110,80 @@ foreach inst $macros {
     }
 }
 
+# Drivers of late or early SRAMs
+# An SRAM clocked outside the clock check's window (a tenth of the register
+# spread inside either end) whose pin is the only load of its tree buffer
+# gets that buffer's size, among the tree's own, that brings it nearest the
+# middle of the spread. Each size is tried on the extracted wires, since a
+# larger buffer also loads the net above it. The sizes go to route_eco.txt.
+set window_share 0.1
+proc outside_window {name} {
+    foreach corner {slow fast} {
+        set edge [expr {$::window_share * $::spread($corner)}]
+        if {$::at($name,$corner) < $::low($corner) + $edge || $::at($name,$corner) > $::high($corner) - $edge} {
+            return 1
+        }
+    }
+    return 0
+}
+proc miss {name} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        set worst [expr {max($worst, abs($::at($name,$corner) - $::middle($corner)) / $::spread($corner))}]
+    }
+    return $worst
+}
+set sizes [dict create]
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach inst $macros {
+        set name [$inst getName]
+        if {![outside_window $name]} {
+            continue
+        }
+        set net [[$inst findITerm clk] getNet]
+        set driver [$net getFirstOutput]
+        if {[llength [$net getITerms]] != 2 || $driver eq "NULL"
+            || [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] < 0} {
+            continue
+        }
+        set buffer [[$driver getInst] getName]
+        set original [[[$driver getInst] getMaster] getName]
+        set best $original
+        set best_miss [miss $name]
+        foreach master $clock_buffers {
+            replace_cell $buffer $master
+            foreach corner {slow fast} {
+                set at($name,$corner) [rise_arrival [get_pins $name/clk] $corner]
+            }
+            if {[miss $name] < $best_miss} {
+                set best $master
+                set best_miss [miss $name]
+            }
+        }
+        replace_cell $buffer $best
+        foreach other $macros {
+            foreach corner {slow fast} {
+                set at([$other getName],$corner) [rise_arrival [get_pins [$other getName]/clk] $corner]
+            }
+        }
+        puts [format "macro clocks: %s driver %s from %s to %s, now %.1f and %.1f ps" \
+            $name $buffer $original $best $at($name,slow) $at($name,fast)]
+        if {$best ne $original} {
+            dict set sizes $buffer $best
+            set changed 1
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+foreach inst $macros {
+    set name [$inst getName]
+    puts [format "macro clocks: %s at %.1f and %.1f ps%s" $name $at($name,slow) $at($name,fast) \
+        [expr {[outside_window $name] ? ", outside the window" : ""}]]
+}
+
 # Aims: the middle of the spread for an SRAM outside the window, and for a
 # chain SRAM that widens the chain spread past four fifths of its limit, the
 # median of the chain SRAMs
@@ -140,6 +214,9 @@ foreach corner {slow fast} {
 }
 
 set moves [open $out/route_eco.txt w]
+dict for {buffer master} $sizes {
+    puts $moves [list size $buffer $master]
+}
 dict for {name target} $aims {
     lassign $target aim(slow) aim(fast)
     set pin [[$block findInst $name] findITerm clk]
