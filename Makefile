@@ -95,12 +95,14 @@ signoff-validate:
 # The command judges the final layout, and the project's own checks cover
 # what it doesn't measure. Each runs even when one before it fails.
 SIGNOFF_JOBS ?= 8
+# For a release: SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 OWN_CHECKS   := layout-check clock-check route-check eco-trial handoff-check \
     $(if $(wildcard tools/checks.mk),reset-check scan-check)
 
 signoff: $(FINAL_GDS)
 	@failed=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || failed=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	        || { echo "$$check FAILED"; failed=1; }; \

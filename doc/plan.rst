@@ -553,11 +553,19 @@ and leaves the macros' short inputs short of hold. Short macro inputs get hold
 repair at the fast corner instead. The spread among the four chain macros must stay
 under 15 ps, and every macro must be clocked inside the registers' spread, a tenth
 of that spread clear of either end, at both corners. The macros' clock pins are
-sinks of the tree like the registers', and the tree builder balances them. After
-routing, any macro outside that window, or a chain macro that widens the chain
-spread past 12 ps, is moved to the tree net whose load nearest it arrives closest
-to its aim (the route and route_eco stages). Hanging each macro on a buffer of
-its own, picked on placement estimates, put two banks 25 ps off after routing.
+sinks of the tree like the registers', and the tree builder balances them, mostly
+on a leaf buffer of their own. After routing, a macro outside that window whose
+pin is its buffer's only load gets the one of the tree's three buffer sizes that
+brings it nearest the middle of the spread, each size tried on the extracted
+wires. A macro still outside the registers' spread, or a chain macro that widens
+the chain spread past 12 ps, is moved to the tree net whose load nearest it
+arrives closest to its aim. Both edits are picked in the route stage and made in
+the route_eco stage. In r09 this sized window bank 4's buffer from BUFx12 to
+BUFx16f and took its clock from 375.1 to 367.4 ps at SS, inside its window of
+345.1 to 372.6 ps. The move is a last resort, because its guess leaves out the
+pin's own load, and one such move put a bank 22 ps later. Hanging each macro on a
+buffer of its own, picked on placement estimates, put two banks 25 ps off after
+routing.
 We aim the registers' spread (skew) at 40 ps at the slow corner, and the clock
 check holds it to 45 ps. Routed layouts of one netlist gave 35 to 44 ps, as
 placement moved a few gated branches and spare flops to the ends of the spread,

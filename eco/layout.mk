@@ -97,6 +97,6 @@ ECO_SIGNOFF_INPUTS := $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(FINAL_DEF) \
 eco-signoff-inputs: $(ECO_SIGNOFF_INPUTS)
 
 eco-signoff: $(ECO_SIGNOFF_INPUTS)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_b
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_b
 
 .PHONY: eco-trial eco-layout eco-layout-check eco-signoff-inputs eco-signoff
