@@ -16,7 +16,7 @@ design_json = $(shell python3 -c 'import json; d = json.load(open("design.json")
 RTL          := $(call design_json," ".join(d["files"]))
 BENCH_TOP    := $(call design_json,d["bench"]["top"])
 BENCH_FILES  := $(call design_json," ".join(d["bench"]["files"]))
-SIM_MODELS   := tb/models/kit_cells.v $(sort $(wildcard tb/models/fakeram*.v))
+SIM_MODELS   := tb/models/macro_watch.sv tb/models/kit_cells.v $(sort $(wildcard tb/models/fakeram*.v))
 
 # Kit views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -315,6 +315,12 @@ The head read-modify-writes of one macro are serialised, and a read sees every
 earlier write. A chain write from insert always wins its bank, and a losing walker
 reads the same word on the next cycle. A window write wins its bank as well.
 
+A macro is enabled only in a cycle in which it is read or written: a head read,
+head write or sweep write, a chain read or write, a window read or a row write.
+Once every list has left and the sweep is done, every chip enable stays low until
+the next data beat is taken, so an idle block draws no macro power. The testbench
+checks this idle rule at the end of every run, at the pins of the macro models.
+
 Clocks, resets and test
 -----------------------
 

@@ -56,15 +56,15 @@ sdc = ["constraints/fife_mf_shift.sdc"]
 # SRAM macros, with our own simulation models
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.v"]
+model = ["tb/models/macro_watch.sv", "tb/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["tb/models/fakeram7_2048x39.v"]
+model = ["tb/models/macro_watch.sv", "tb/models/fakeram7_2048x39.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
+model = ["tb/models/macro_watch.sv", "tb/models/fakeram_256x128.v"]
 
 # Scan
 [[inserted]]

@@ -982,6 +982,22 @@ module fife_mf_tb;
     while (out_block_ends < count) @(posedge core_clock);
   endtask
 
+  // With every list out and the sweep done the block is idle, and no macro may be enabled.
+  localparam int IDLE_CYCLES = 64;
+
+  task automatic check_idle_macros();
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready is low with every list out and nothing to send");
+    #(cycle_ns * 0.5);
+    macro_watch::idle = 1;
+    wait_cycles(IDLE_CYCLES);
+    #(cycle_ns * 0.5);
+    macro_watch::idle = 0;
+    if (macro_watch::idle_enables > 0)
+      fail($sformatf("%0d macro enables in %0d idle cycles, the first at %s", macro_watch::idle_enables,
+                     IDLE_CYCLES, macro_watch::idle_enabler));
+    $display("no macro enabled in %0d idle cycles", IDLE_CYCLES);
+  endtask
+
   task automatic finish_pass();
     wait_drained();
 
@@ -989,6 +1005,7 @@ module fife_mf_tb;
     out_stall_percent = 0;
     out_hold_low = 0;
     wait_cycles(400);
+    check_idle_macros();
     $display("checked %0d output beats of %0d blocks, %0d positions, %0d stream beats",
              out_beats, bench.block_count, bench.position_total, accepted_beats);
     $display("shortest first-beat latency %0d cycles", first_beat_min);

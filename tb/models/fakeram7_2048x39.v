@@ -26,4 +26,11 @@ module fakeram7_2048x39 (
     end
   end
 
+  // Enables while the testbench holds the block idle
+  always @(posedge clk)
+    if (macro_watch::idle && ce_in !== 1'b0) begin
+      if (macro_watch::idle_enables == 0) macro_watch::idle_enabler = $sformatf("%m");
+      macro_watch::idle_enables++;
+    end
+
 endmodule
