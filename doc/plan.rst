@@ -311,6 +311,25 @@ top of the rd_out pin group. Those bits name the bank of the next read, so the l
 needs them first, and the top of the group lies nearest the address pins. The window
 holds the whole block, so 16 KB needs 512 rows.
 
+.. list-table:: Chain word at the macro pins
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - content
+   * - 38:37
+     - prior[1:0] of q + 4
+   * - 36:35
+     - prior[1:0] of q
+   * - 34
+     - 0
+   * - 33:17
+     - check[4:0] and prior[13:2] of q + 4
+   * - 16:0
+     - check[4:0] and prior[13:2] of q
+
+The flush at a block's end writes the upper entry as zeros where q + 4 has no hash.
+
 The head read-modify-writes of one macro are serialised, and a read sees every
 earlier write. A chain write from insert always wins its bank, and a losing walker
 reads the same word on the next cycle. A window write wins its bank as well.
@@ -319,7 +338,8 @@ A macro is enabled only in a cycle in which it is read or written: a head read,
 head write or sweep write, a chain read or write, a window read or a row write.
 Once every list has left and the sweep is done, every chip enable stays low until
 the next data beat is taken, so an idle block draws no macro power. The testbench
-checks this idle rule at the end of every run, at the pins of the macro models.
+checks this idle rule at the end of every run, and checks every chain word against
+the reference model as it is written, both at the pins of the macro models.
 
 Clocks, resets and test
 -----------------------

@@ -104,6 +104,7 @@ package fife_mf_tb_pkg;
     bit           block_open = 0;
     int           block_count = 0;
     longint       position_total = 0;
+    longint       hashed_total = 0;
 
     bit           head_valid [4096];
     int           head_position [4096];
@@ -113,6 +114,9 @@ package fife_mf_tb_pkg;
 
     logic [127:0] expect_q [$];
     int           expect_block_q [$];
+
+    // Chain entries {check, prior} of each block in flight, by block number
+    bit [18:0]    chain_table [int][$];
 
     function new();
       model_reset();
@@ -127,6 +131,7 @@ package fife_mf_tb_pkg;
       block_open = 0;
       expect_q.delete();
       expect_block_q.delete();
+      chain_table.delete();
     endfunction
 
     function void model_config(logic [127:0] data);
@@ -235,6 +240,8 @@ package fife_mf_tb_pkg;
         end
         head_position[bucket] = position;
         head_valid[bucket] = 1;
+        chain_table[block_count].push_back({check_value[position], 14'(prior_position[position])});
+        hashed_total++;
       end
 
       for (int position = 0; position < length; position++) model_position(position, length);
@@ -695,6 +702,51 @@ module fife_mf_tb;
     if (seen[18]) begin
       out_block_ends++;
       last_block_end_cycle = cycle;
+      bench.chain_table.delete(block);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Chain entries at the macros
+
+  // Every chain write holds the entries of positions q and q + 4 of the block in flight, the upper
+  // one 0 where q + 4 has no hash. Only the word address reaches the pins, so the write passes if
+  // one of the four banks fits. A block's chain writes come after the previous block has drained
+  // and before its own last beat leaves, so the block in flight is that of the next expected beat.
+  longint chain_writes = 0;
+
+  function automatic void check_chain_writes();
+    while (macro_watch::chain_words.size() > 0) begin
+      bit [10:0] word = macro_watch::chain_words.pop_front();
+      bit [38:0] data = macro_watch::chain_data.pop_front();
+      bit [18:0] lower = {data[16:0], data[36:35]};
+      bit [18:0] upper = {data[33:17], data[38:37]};
+      bit        found = 0;
+      int        block;
+      int        entries;
+
+      // Writes before the first reset, or while rst_n is low, belong to no block of the model
+      if (!reset_acted || !rst_n) continue;
+      if (bench.expect_block_q.size() == 0) begin
+        fail($sformatf("chain word %0d written with no block in flight", word));
+        return;
+      end
+      block = bench.expect_block_q[0];
+      entries = bench.chain_table.exists(block) ? bench.chain_table[block].size() : 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        int position = 8 * int'(word) + bank;
+        bit [18:0] upper_expected;
+        if (position >= entries) continue;
+        upper_expected = (position + 4 < entries) ? bench.chain_table[block][position + 4] : '0;
+        if (!data[34] && lower == bench.chain_table[block][position] && upper == upper_expected)
+          found = 1;
+      end
+      if (!found) begin
+        fail($sformatf("chain word %0d of block %0d written with entries %h and %h (bit 34 %b), %s",
+                       word, block, lower, upper, data[34], "which no bank's positions hold"));
+        return;
+      end
+      chain_writes++;
     end
   endfunction
 
@@ -872,6 +924,7 @@ module fife_mf_tb;
 
   task automatic sample();
     check_first_beat();
+    check_chain_writes();
     if (reset_acted) begin
       if ($isunknown(m_valid)) fail("m_valid is unknown after reset");
       if ($isunknown(s_axis_tready)) fail("s_axis_tready is unknown after reset");
@@ -1006,8 +1059,9 @@ module fife_mf_tb;
     out_hold_low = 0;
     wait_cycles(400);
     check_idle_macros();
-    $display("checked %0d output beats of %0d blocks, %0d positions, %0d stream beats",
-             out_beats, bench.block_count, bench.position_total, accepted_beats);
+    if (bench.hashed_total > 0 && chain_writes == 0) fail("no chain write reached the macro models");
+    $display("checked %0d output beats of %0d blocks, %0d positions, %0d stream beats, %0d chain writes",
+             out_beats, bench.block_count, bench.position_total, accepted_beats, chain_writes);
     $display("shortest first-beat latency %0d cycles", first_beat_min);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
@@ -1533,6 +1587,7 @@ module fife_mf_tb;
     cycle_ns = period_ns;
     bench = new();
     bench.seed_from(seed, test_name);
+    macro_watch::chain_log = 1;
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     fork

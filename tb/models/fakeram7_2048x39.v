@@ -33,4 +33,11 @@ module fakeram7_2048x39 (
       macro_watch::idle_enables++;
     end
 
+  // Writes for the testbench's check of the chain entries
+  always @(posedge clk)
+    if (macro_watch::chain_log && ce_in === 1'b1 && we_in === 1'b1) begin
+      macro_watch::chain_words.push_back(addr_in);
+      macro_watch::chain_data.push_back(wd_in);
+    end
+
 endmodule

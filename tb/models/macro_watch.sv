@@ -6,4 +6,9 @@ package macro_watch;
   longint idle_enables = 0;
   string  idle_enabler = "";
 
+  // Chain macro writes, address and data as on the pins
+  bit        chain_log = 0;
+  bit [10:0] chain_words [$];
+  bit [38:0] chain_data [$];
+
 endpackage
