@@ -72,6 +72,7 @@ include tools/mutant.mk
 include checks/checks.mk
 include checks/drain.mk
 include checks/rank.mk
+include checks/survivors.mk
 
 # Equivalence proves the last netlist of the flow
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -110,7 +111,7 @@ signoff: $(FINAL_GDS)
 # Continuous integration
 # Each step runs in its own make, so that one failure still lets the rest
 # report. CI_STEPS may be narrowed on the command line.
-CI_STEPS ?= tool-check signoff-validate signoff-bench drain-check rank-check place layout-check reset-check scan-check equiv signoff-early
+CI_STEPS ?= tool-check signoff-validate signoff-bench drain-check rank-check survivor-check place layout-check reset-check scan-check equiv signoff-early
 
 ci:
 	@passed=0; failed=0; \
