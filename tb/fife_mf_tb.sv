@@ -715,15 +715,27 @@ module fife_mf_tb;
   // and before its own last beat leaves, so the block in flight is that of the next expected beat.
   longint chain_writes = 0;
 
+  function automatic bit chain_word_fits(int block, bit [10:0] word, bit [38:0] data);
+    bit [18:0] lower = {data[16:0], data[36:35]};
+    bit [18:0] upper = {data[33:17], data[38:37]};
+    int entries = bench.chain_table.exists(block) ? bench.chain_table[block].size() : 0;
+    if (data[34]) return 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      int position = 8 * int'(word) + bank;
+      if (position >= entries) continue;
+      if (lower == bench.chain_table[block][position]
+          && upper == ((position + 4 < entries) ? bench.chain_table[block][position + 4] : 19'd0))
+        return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void check_chain_writes();
     while (macro_watch::chain_words.size() > 0) begin
       bit [10:0] word = macro_watch::chain_words.pop_front();
       bit [38:0] data = macro_watch::chain_data.pop_front();
-      bit [18:0] lower = {data[16:0], data[36:35]};
-      bit [18:0] upper = {data[33:17], data[38:37]};
-      bit        found = 0;
       int        block;
-      int        entries;
+      int        later;
 
       // Writes before the first reset, or while rst_n is low, belong to no block of the model
       if (!reset_acted || !rst_n) continue;
@@ -732,18 +744,15 @@ module fife_mf_tb;
         return;
       end
       block = bench.expect_block_q[0];
-      entries = bench.chain_table.exists(block) ? bench.chain_table[block].size() : 0;
-      for (int bank = 0; bank < 4; bank++) begin
-        int position = 8 * int'(word) + bank;
-        bit [18:0] upper_expected;
-        if (position >= entries) continue;
-        upper_expected = (position + 4 < entries) ? bench.chain_table[block][position + 4] : '0;
-        if (!data[34] && lower == bench.chain_table[block][position] && upper == upper_expected)
-          found = 1;
-      end
-      if (!found) begin
-        fail($sformatf("chain word %0d of block %0d written with entries %h and %h (bit 34 %b), %s",
-                       word, block, lower, upper, data[34], "which no bank's positions hold"));
+      if (!chain_word_fits(block, word, data)) begin
+        later = block;
+        if (bench.chain_table.next(later) && chain_word_fits(later, word, data))
+          fail($sformatf("chain word %0d of block %0d written while block %0d still has beats to leave",
+                         word, later, block));
+        else
+          fail($sformatf("chain word %0d of block %0d written with entries %h and %h (bit 34 %b), %s", word,
+                         block, {data[16:0], data[36:35]}, {data[33:17], data[38:37]}, data[34],
+                         "which no bank's positions hold"));
         return;
       end
       chain_writes++;
