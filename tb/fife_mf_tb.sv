@@ -104,6 +104,7 @@ package fife_mf_tb_pkg;
     bit           block_open = 0;
     int           block_count = 0;
     longint       position_total = 0;
+    longint       hashed_total = 0;
 
     bit           head_valid [4096];
     int           head_position [4096];
@@ -113,6 +114,9 @@ package fife_mf_tb_pkg;
 
     logic [127:0] expect_q [$];
     int           expect_block_q [$];
+
+    // Chain entries {check, prior} of each block in flight, by block number
+    bit [18:0]    chain_table [int][$];
 
     function new();
       model_reset();
@@ -127,6 +131,7 @@ package fife_mf_tb_pkg;
       block_open = 0;
       expect_q.delete();
       expect_block_q.delete();
+      chain_table.delete();
     endfunction
 
     function void model_config(logic [127:0] data);
@@ -235,6 +240,8 @@ package fife_mf_tb_pkg;
         end
         head_position[bucket] = position;
         head_valid[bucket] = 1;
+        chain_table[block_count].push_back({check_value[position], 14'(prior_position[position])});
+        hashed_total++;
       end
 
       for (int position = 0; position < length; position++) model_position(position, length);
@@ -695,6 +702,60 @@ module fife_mf_tb;
     if (seen[18]) begin
       out_block_ends++;
       last_block_end_cycle = cycle;
+      bench.chain_table.delete(block);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Chain entries at the macros
+
+  // Every chain write holds the entries of positions q and q + 4 of the block in flight, the upper
+  // one 0 where q + 4 has no hash. Only the word address reaches the pins, so the write passes if
+  // one of the four banks fits. A block's chain writes come after the previous block has drained
+  // and before its own last beat leaves, so the block in flight is that of the next expected beat.
+  longint chain_writes = 0;
+
+  function automatic bit chain_word_fits(int block, bit [10:0] word, bit [38:0] data);
+    bit [18:0] lower = {data[16:0], data[36:35]};
+    bit [18:0] upper = {data[33:17], data[38:37]};
+    int entries = bench.chain_table.exists(block) ? bench.chain_table[block].size() : 0;
+    if (data[34]) return 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      int position = 8 * int'(word) + bank;
+      if (position >= entries) continue;
+      if (lower == bench.chain_table[block][position]
+          && upper == ((position + 4 < entries) ? bench.chain_table[block][position + 4] : 19'd0))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_chain_writes();
+    while (macro_watch::chain_words.size() > 0) begin
+      bit [10:0] word = macro_watch::chain_words.pop_front();
+      bit [38:0] data = macro_watch::chain_data.pop_front();
+      int        block;
+      int        later;
+
+      // Writes before the first reset, or while rst_n is low, belong to no block of the model
+      if (!reset_acted || !rst_n) continue;
+      if (bench.expect_block_q.size() == 0) begin
+        fail($sformatf("chain word %0d written with no block in flight", word));
+        return;
+      end
+      block = bench.expect_block_q[0];
+      if (!chain_word_fits(block, word, data)) begin
+        later = block;
+        if (bench.chain_table.next(later) && chain_word_fits(later, word, data))
+          fail($sformatf("chain word %0d of block %0d written while block %0d still has beats to leave",
+                         word, later, block));
+        else
+          fail($sformatf("chain word %0d of block %0d written with entries %h and %h (bit 34 %b), %s", word,
+                         block, {data[16:0], data[36:35]}, {data[33:17], data[38:37]}, data[34],
+                         "which no bank's positions hold"));
+        return;
+      end
+      chain_writes++;
     end
   endfunction
 
@@ -872,6 +933,7 @@ module fife_mf_tb;
 
   task automatic sample();
     check_first_beat();
+    check_chain_writes();
     if (reset_acted) begin
       if ($isunknown(m_valid)) fail("m_valid is unknown after reset");
       if ($isunknown(s_axis_tready)) fail("s_axis_tready is unknown after reset");
@@ -982,6 +1044,22 @@ module fife_mf_tb;
     while (out_block_ends < count) @(posedge core_clock);
   endtask
 
+  // With every list out and the sweep done the block is idle, and no macro may be enabled.
+  localparam int IDLE_CYCLES = 64;
+
+  task automatic check_idle_macros();
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready is low with every list out and nothing to send");
+    #(cycle_ns * 0.5);
+    macro_watch::idle = 1;
+    wait_cycles(IDLE_CYCLES);
+    #(cycle_ns * 0.5);
+    macro_watch::idle = 0;
+    if (macro_watch::idle_enables > 0)
+      fail($sformatf("%0d macro enables in %0d idle cycles, the first at %s", macro_watch::idle_enables,
+                     IDLE_CYCLES, macro_watch::idle_enabler));
+    $display("no macro enabled in %0d idle cycles", IDLE_CYCLES);
+  endtask
+
   task automatic finish_pass();
     wait_drained();
 
@@ -989,8 +1067,10 @@ module fife_mf_tb;
     out_stall_percent = 0;
     out_hold_low = 0;
     wait_cycles(400);
-    $display("checked %0d output beats of %0d blocks, %0d positions, %0d stream beats",
-             out_beats, bench.block_count, bench.position_total, accepted_beats);
+    check_idle_macros();
+    if (bench.hashed_total > 0 && chain_writes == 0) fail("no chain write reached the macro models");
+    $display("checked %0d output beats of %0d blocks, %0d positions, %0d stream beats, %0d chain writes",
+             out_beats, bench.block_count, bench.position_total, accepted_beats, chain_writes);
     $display("shortest first-beat latency %0d cycles", first_beat_min);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
@@ -1516,6 +1596,7 @@ module fife_mf_tb;
     cycle_ns = period_ns;
     bench = new();
     bench.seed_from(seed, test_name);
+    macro_watch::chain_log = 1;
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     fork

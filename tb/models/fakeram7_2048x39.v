@@ -26,4 +26,18 @@ module fakeram7_2048x39 (
     end
   end
 
+  // Enables while the testbench holds the block idle
+  always @(posedge clk)
+    if (macro_watch::idle && ce_in !== 1'b0) begin
+      if (macro_watch::idle_enables == 0) macro_watch::idle_enabler = $sformatf("%m");
+      macro_watch::idle_enables++;
+    end
+
+  // Writes for the testbench's check of the chain entries
+  always @(posedge clk)
+    if (macro_watch::chain_log && ce_in === 1'b1 && we_in === 1'b1) begin
+      macro_watch::chain_words.push_back(addr_in);
+      macro_watch::chain_data.push_back(wd_in);
+    end
+
 endmodule
