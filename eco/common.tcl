@@ -1,5 +1,6 @@
 # Stepping B: database, spare and routing procedures shared by the changes
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/wires.tcl
 
 # A trial takes the placed base with its clock tree, makes the change and
 # times it on placement estimates. A real change takes the routed base and
@@ -100,16 +101,42 @@ proc take_spare {master x y} {
 }
 set used [dict create]
 set touched [dict create]
+set left [dict create]
+set joined [dict create]
+
+# Base wires
+# The wire of every net that an edit touches is read before the edit, since
+# the incremental global route takes parts of it off.
+proc keep_wire {net} {
+    set name [$net getName]
+    if {[dict exists $::base_wires $name]} {
+        return
+    }
+    if {[$net getWire] eq "NULL"} {
+        dict set ::base_wires $name {none {}}
+    } elseif {[catch {wire_paths [$net getWire]} paths]} {
+        dict set ::base_wires $name [list refused $paths]
+    } else {
+        dict set ::base_wires $name [list paths $paths]
+    }
+}
+set base_wires [dict create]
 
 # Pin onto another net
 # dont_touch on the spare and on the nets is lifted for the edit alone.
 proc move_pin {iterm net} {
+    set old [$iterm getNet]
+    foreach side [list $old $net] {
+        if {$side ne "NULL"} {
+            keep_wire $side
+        }
+    }
     set inst [$iterm getInst]
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set ::touched [$old getName] $old
+        dict lappend ::left [$old getName] $iterm
         set old_held [$old isDoNotTouch]
         $old setDoNotTouch 0
         $iterm disconnect
@@ -121,6 +148,7 @@ proc move_pin {iterm net} {
     $net setDoNotTouch $net_held
     $inst setDoNotTouch $held
     dict set ::touched [$net getName] $net
+    dict lappend ::joined [$net getName] $iterm
 }
 
 # Spare count, then routing or the trial's timing
@@ -187,13 +215,60 @@ proc finish_change {} {
         return
     }
 
-    foreach net [dict values $touched] {
-        puts "eco: reroute [$net getName]"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    global_route -end_incremental
+
+    # Base wires back, less the branches to pins that left
+    # A net that only gains pins keeps its whole wire. Where a pin changes
+    # nets, the via on it goes over to the new net if it touches nothing that
+    # the old net keeps, so that the new net lands where the base did.
+    set wires [dict create]
+    set pieces [dict create]
+    dict for {name net} $touched {
+        lassign [dict get $::base_wires $name] kind paths
+        if {$kind eq "none"} {
+            puts "eco: route $name"
+            continue
+        }
+        if {$kind eq "refused"} {
+            puts "eco: route $name anew, since its wire cannot be read: $paths"
+            continue
+        }
+        if {![dict exists $::left $name]} {
+            puts "eco: keep the wire of $name, which gains [llength [dict get $::joined $name]] pins"
+            dict set wires $name $paths
+            continue
+        }
+        if {[catch {cut_branches $net $paths [dict get $::left $name]} result]} {
+            puts "eco: route $name anew, since its wire cannot be cut: $result"
+            continue
+        }
+        lassign $result kept moved count
+        puts "eco: cut $count paths from $name, which loses [llength [dict get $::left $name]] pins"
+        dict set wires $name $kept
+        dict for {iterm piece} $moved {
+            set new [$iterm getNet]
+            if {$new ne "NULL" && [llength $piece] > 0} {
+                puts "eco: [llength $piece] paths of $name go over to [$new getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                dict lappend pieces [$new getName] {*}$piece
+            }
         }
     }
-    global_route -end_incremental
+    dict for {name net} $touched {
+        if {![dict exists $wires $name] && ![dict exists $pieces $name]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            continue
+        }
+        set paths {}
+        if {[dict exists $wires $name]} {
+            set paths [dict get $wires $name]
+        }
+        if {[dict exists $pieces $name]} {
+            lappend paths {*}[dict get $pieces $name]
+        }
+        write_paths $net $paths
+    }
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/drc.rpt -verbose 1
 
     write_db $out/$design.odb
