@@ -158,6 +158,53 @@ nets, the 22 match-output nets and ``cfg_load`` from repair, and the net check r
 netlist as well as on the synthesized one. The runs in ``runs/`` give the cells that
 each layout used.
 
+Keeping the base wires
+----------------------
+
+The incremental global route strips the detailed wire of every net whose pins
+change, and the router would then land new VIA12s on pins whose base landing
+could have stayed. ``common.tcl`` therefore reads the wire of each net before
+its first edit and writes it back after the global route, and ``wires.tcl``
+decodes and encodes the wires. The router writes every segment, via and patch
+as a path of its own, so a wire can be cut path by path. The rules are:
+
+- A net that only gains pins gets its whole base wire back, and the router
+  adds the new branch to it. No wire of such a net moved in stepping B.
+- A net that loses pins (a spare cluster's tie net, a ``rotate_order`` net,
+  ``skip_first``) loses the via on each pin that left and then every shape
+  that this leaves dangling, back to where the branch met the rest of the
+  wire. A patch hangs on the point it was drawn from. The cut is refused
+  when it would split the net, and the net is then routed anew.
+- The removed via on a pin that changes nets goes over to the new net when it
+  touches nothing that the old net keeps. The piece grows along its own
+  branch only where it touches no other branch, so no two nets can short.
+- A wire with junctions or a non-default rule is not cut but routed anew.
+  The router writes neither on these nets.
+
+Some landings cannot be kept. A tie via in the middle of the tie net's M2 run
+stays covered by that run, which the other tie pins still need, so the new net
+lands beside it. Where four adjacent pins of one spare (a NOR4, say) take four
+different nets, their vias, 54 nm apart, are too close for the end-of-line rule
+of M2, and the router moves some of them. The router also moved two VIA12s of
+untouched nets next to the change (``_00406_`` and ``_15213_``) while clearing
+its first violations.
+
+=========================================  ======  ======
+Stepping B on the r08 base                 Before  After
+=========================================  ======  ======
+M1 changes in the frozen check             91      65
+of these, new nets from spare outputs      30      30
+nets rerouted, as the check counts them    105     103
+router violations, far rule's first pass   5       11
+router violations at the end               0       0
+=========================================  ======  ======
+
+Detailed routing takes about 3 s for each change, and a change script about
+15 s. The before counts are from the layout made by the earlier scripts, which
+destroyed every touched wire, and the after counts from ``make eco-layout``
+with these. The 30 output nets of the spares have no base via to keep, so 30
+is the floor of the count with this mapping.
+
 Nets the base must keep
 -----------------------
 
