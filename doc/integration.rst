@@ -8,7 +8,7 @@ the west edge, the match output leaves at the notch's south edge, and clock, res
 and scan come in on the south edge. The block is fed from the engine's grid on its
 M9 straps and closes timing at 1.0 GHz on its own, so the parent sees only the
 ports, their budgets and the views listed below. These notes give what the parent
-must provide and may expect. Figures come from run r08, the base as it now stands,
+must provide and may expect. Figures come from run r09, the base of release 1.0,
 or from the hand-off views of its layout and their read-back, as each line says.
 
 Outline and notch
@@ -97,7 +97,7 @@ VSS   6.76 to 136.36    4        6.76 to 265.96    7     28
 VSS   179.56 to 309.16  4        6.76 to 93.16     3     12
 ====  ================  =======  ================  ====  ======
 
-The block was signed off at a static drop of 2.05% on VDD and 1.64% on VSS (r08),
+The block was signed off at a static drop of 2.05% on VDD and 1.64% on VSS (r09),
 against a limit of 3% per rail. That limit is the block's own share, measured
 from its M9 pins to every cell and macro pin, and the engine and chip grids must
 hold their drop within what the chip's budget leaves. The figure is an estimate,
@@ -117,9 +117,10 @@ Clocks and reset
 gives one of them to every flop and macro. In functional operation
 ``test_mode`` and ``scan_en`` must be held at 0, and ``scan_clk`` may be still.
 
-The block's own clock tree delay from the ``clk`` pin to its registers is 341.9 to
-376.3 ps at the slow corner and 208.8 to 238.2 ps at the fast corner, as the clock
-check reads it on the extracted r08 layout, and the SRAMs lie within that spread. The parent's tree must
+The block's own clock tree delay from the ``clk`` pin to its registers is 341.6 to
+376.1 ps at the slow corner and 208.5 to 237.9 ps at the fast corner, as the clock
+check reads it on the extracted r09 layout, and the SRAMs lie within that spread,
+each a tenth of it clear of either end. The parent's tree must
 balance its registers that talk to the block against that delay.
 
 ``rst_n`` is active low and asynchronous. Two flops on ``clk`` retime both its
@@ -190,7 +191,7 @@ every input and 10 fF on every output.
 
 Because the minimum delays count from the registers' clock, a parent register on
 the same ``clk`` pin that drives an input straight through does not hold. In the
-read-back's parent (``make handoff-check`` on the r08 layout), such a register
+read-back's parent (``make handoff-check`` on the r09 layout), such a register
 into ``s_axis_tvalid`` missed hold by 149 ps at the slow corner and 130 ps at the
 fast one.
 
@@ -211,9 +212,9 @@ The parser sees the match output as the interface specification gives it
 - block end is set exactly once per block that has at least one byte.
 
 The parser must not rely on a fixed delay from the stream to the match output.
-The next revision adds a register stage for the selected list, which gives the
-match output one more cycle of latency, and the lists, beats and handshake stay
-as they are.
+A block's first beat comes no sooner than 47 cycles after its first data beat is
+taken (the interface specification, section Latency), and stepping B keeps that
+latency.
 
 Scan
 ----
@@ -222,7 +223,7 @@ Every functional flop is on one of eight chains from ``scan_in[i]`` to
 ``scan_out[i]``, shifted on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1.
 ``scan_en`` also holds every clock gate open. The two reset synchroniser flops are
 off the chains, and in test mode ``rst_n`` has no effect on the chains while
-``scan_en`` is 1. The chains were read from the final netlist of r08 by the
+``scan_en`` is 1. The chains were read from the final netlist of r09 by the
 scan-shift check's tracer:
 
 ==========  =========  ==================================
@@ -245,7 +246,7 @@ read them back. The abstract is compared with the DEF, the abstract and each
 Liberty model are linked and timed as a macro in a small parent, a parent routes
 two registers in the notch to the match handshake, and the netlist is timed in
 the timer with each SPEF and each mode's SDC. All of these passed on the views
-of the r08 base layout; on stepping B they last ran on the r06 layouts.
+of both revisions' r09 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +287,7 @@ the numbering of inner nodes. They are kept as two files so that a parent reads
 each corner's parasitics the same way on every kit.
 
 The timer's annotation report lists 2,376 driver pins without parasitics on the
-r08 base (read-back of its layout). None drives a load: they are the unused spare cells'
+r09 base and 2,346 on stepping B (read-back of their layouts). None drives a load: they are the unused spare cells'
 outputs, unused adder outputs and the SRAMs' unused ``rd_out[34]``. Every net
 with a load is annotated.
 
@@ -306,7 +307,8 @@ With the bit at 0, as the base expects it, the lists are the base's.
 
 The outline, pins, LEF, supply straps, scan chains and both modes' SDC are the
 same as the base's. The netlist, GDS, Liberty models and SPEF differ. Made on the
-routed r08 base, stepping B passed slack at every corner in its whole sign-off
-(+97.2 ps of setup at the slow corner, +1.8 ps of hold at the fast one), which
+routed r09 base, stepping B passed slack at every corner in its whole sign-off
+(+93.2 ps of setup at the slow corner, +1.8 ps of hold at the fast one), which
 ended SIGNOFF OPEN only on a frozen item that the notes in ``eco/`` explain. Its
-hand-off views were not rebuilt or read back on the r08 base.
+hand-off views were built and read back on that layout (``make eco-handoff`` and
+``make eco-handoff-check``), and its own clock tree delay is the base's.

@@ -140,9 +140,9 @@ now registers the selected list in a stage whose flops drive ``first_length``,
 empty so that no clock gate's enable waits for the skip, and gives ``skip_first`` a
 single buffered load. In the trial on the placed base (r08) the far rule keeps
 68.7 ps of setup slack at SS, from the stage's ``entries`` through the term to the
-output buffer's data. Stepping B's whole sign-off on the routed r08 base passed
-slack at every corner, with +97.2 ps of setup at SS and +1.8 ps of hold at FF, and
-ended SIGNOFF OPEN only on its frozen item (r08).
+output buffer's data. Stepping B's whole sign-off on the routed r09 base passed
+slack at every corner, with +93.2 ps of setup at SS and +1.8 ps of hold at FF, and
+ended SIGNOFF OPEN only on its frozen item (r09).
 
 Layout
 ------
@@ -202,7 +202,8 @@ router violations at the end               0       0
 Detailed routing takes about 3 s for each change, and a change script about
 15 s. The before counts are from the layout made by the earlier scripts, which
 destroyed every touched wire, and the after counts from ``make eco-layout``
-with these. The 30 output nets of the spares have no base via to keep, so 30
+with these. On the r09 base, whose routing differs from r08's only on one clock
+buffer and two slew fixes, the frozen check counts 65 again. The 30 output nets of the spares have no base via to keep, so 30
 is the floor of the count with this mapping.
 
 Nets the base must keep
