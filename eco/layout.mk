@@ -89,10 +89,11 @@ eco-layout-check: eco-base-xor-oldest_grant eco-base-xor-far_candidate eco-base-
 
 # Stepping-B sign-off
 # The configuration reads the patched sources through their own design
-# description, the patched netlist, and the base DEF as the frozen start.
+# description, the patched netlist, and the base DEF as the frozen start. Its
+# planted fault in the base-layer XOR reads each change's own layout as well.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_b.toml
-ECO_SIGNOFF_INPUTS := $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(FINAL_DEF) \
-    $(ECO_LAYOUT_DIR)/both/$(TOP).def $(ECO_LAYOUT_DIR)/both/$(TOP).gds
+ECO_SIGNOFF_INPUTS := $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) \
+    $(foreach change,oldest_grant far_candidate both,$(addprefix $(ECO_LAYOUT_DIR)/$(change)/$(TOP),.def .gds))
 
 eco-signoff-inputs: $(ECO_SIGNOFF_INPUTS)
 
