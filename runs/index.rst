@@ -128,3 +128,39 @@ with extracted parasitics.
      - 0
      - 0 judged
      - 31 spare cells used
+   * - `r09 <r09_release.rst>`_
+     - 7d0bf92
+     - release 1.0 base, clean clone, recording run (SIGNOFF PASS)
+     - +126.6
+     - 0
+     - +1.8
+     - 0
+     - 0 judged, 0 router markers
+     - 9,032 um2 cells, 98,988 um2 die
+   * - `r09 <r09_release.rst>`_
+     - 7d0bf92
+     - release 1.0 stepping B, clean clone, recording run (SIGNOFF OPEN on frozen)
+     - +93.2
+     - 0
+     - +1.8
+     - 0
+     - 0 judged
+     - 31 spare cells used
+   * - `r09 <r09_release.rst>`_
+     - d54ded7
+     - release 1.0 base, clean clone, release run (SIGNOFF PASS)
+     - +126.6
+     - 0
+     - +1.8
+     - 0
+     - 0 judged
+     - as the recording run
+   * - `r09 <r09_release.rst>`_
+     - d54ded7
+     - release 1.0 stepping B, clean clone, release run (SIGNOFF FAIL on frozen and faults)
+     - +93.2
+     - 0
+     - +1.8
+     - 0
+     - 0 judged
+     - as the recording run
