@@ -157,7 +157,7 @@ with extracted parasitics.
      - as the recording run
    * - `r09 <r09_release.rst>`_
      - d54ded7
-     - release 1.0 stepping B, clean clone, release run (SIGNOFF FAIL on frozen and faults)
+     - release 1.0 stepping B, clean clone, release run (SIGNOFF FAIL on frozen and faults; again with all layouts built, on frozen alone)
      - +93.2
      - 0
      - +1.8

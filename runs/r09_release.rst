@@ -133,7 +133,15 @@ layout with both changes. The far rule's own layout was missing, so the clean co
 failed before the fault was planted. ``make eco-signoff-inputs`` now builds all
 three layouts and the base GDS. A partial run of the faults check alone cannot
 show the fix under the release bars (the command refuses ``--only`` with
-``--release``).
+``--release``), so the far rule's layout and the two changes' GDS files were
+built in the same clone (``make build/fife_mf_b/far_candidate/fife_mf.gds
+build/fife_mf_b/oldest_grant/fife_mf.gds``) and the release run was made again
+(47 minutes)::
+
+    FAIL  frozen       7 of 8 items passed
+    PASS  faults       2 of 2 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF FAIL fife_mf_b (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, levels
 
 Before and after
 ----------------
@@ -165,8 +173,9 @@ What failed or was not checked
 ------------------------------
 
 - Stepping B is not signed off: the frozen item stays a ``tool:`` row in
-  ``signoff/pending``, and a release run fails on any open item. Its release run
-  also failed faults, on the missing layout above.
+  ``signoff/pending``, and a release run fails on any open item. Its first
+  release run also failed faults, on the missing layout above; the second, in
+  the same clone, failed frozen alone.
 - ``order[4]`` in the age matrix still survives the sign-off's mutant run. ``make
   rank-check`` catches it, but its checker reads RTL names that the mutant run's
   flattened netlist lacks.
