@@ -710,32 +710,29 @@ module fife_mf_tb;
   // Chain entries at the macros
 
   // Every chain write holds the entries of positions q and q + 4 of the block in flight, the upper
-  // one 0 where q + 4 has no hash. Only the word address reaches the pins, so the write passes if
-  // one of the four banks fits. A block's chain writes come after the previous block has drained
+  // one 0 where q + 4 has no hash, at word q >> 3 of bank q mod 4. The models take their bank
+  // from the instance path. A block's chain writes come after the previous block has drained
   // and before its own last beat leaves, so the block in flight is that of the next expected beat.
   longint chain_writes = 0;
 
-  function automatic bit chain_word_fits(int block, bit [10:0] word, bit [38:0] data);
+  function automatic bit chain_word_fits(int block, int bank, bit [10:0] word, bit [38:0] data);
     bit [18:0] lower = {data[16:0], data[36:35]};
     bit [18:0] upper = {data[33:17], data[38:37]};
     int entries = bench.chain_table.exists(block) ? bench.chain_table[block].size() : 0;
-    if (data[34]) return 0;
-    for (int bank = 0; bank < 4; bank++) begin
-      int position = 8 * int'(word) + bank;
-      if (position >= entries) continue;
-      if (lower == bench.chain_table[block][position]
-          && upper == ((position + 4 < entries) ? bench.chain_table[block][position + 4] : 19'd0))
-        return 1;
-    end
-    return 0;
+    int position = 8 * int'(word) + bank;
+    if (data[34] || bank < 0 || bank > 3 || position >= entries) return 0;
+    return lower == bench.chain_table[block][position]
+           && upper == ((position + 4 < entries) ? bench.chain_table[block][position + 4] : 19'd0);
   endfunction
 
   function automatic void check_chain_writes();
     while (macro_watch::chain_words.size() > 0) begin
+      int        bank = macro_watch::chain_banks.pop_front();
       bit [10:0] word = macro_watch::chain_words.pop_front();
       bit [38:0] data = macro_watch::chain_data.pop_front();
       int        block;
       int        later;
+      int        other = -1;
 
       // Writes before the first reset, or while rst_n is low, belong to no block of the model
       if (!reset_acted || !rst_n) continue;
@@ -743,16 +740,25 @@ module fife_mf_tb;
         fail($sformatf("chain word %0d written with no block in flight", word));
         return;
       end
+      if (bank < 0) begin
+        fail("a chain macro has no bank number in its instance path");
+        return;
+      end
       block = bench.expect_block_q[0];
-      if (!chain_word_fits(block, word, data)) begin
+      if (!chain_word_fits(block, bank, word, data)) begin
         later = block;
-        if (bench.chain_table.next(later) && chain_word_fits(later, word, data))
+        for (int index = 0; index < 4; index++)
+          if (chain_word_fits(block, index, word, data)) other = index;
+        if (other >= 0)
+          fail($sformatf("chain word %0d of block %0d written to bank %0d, but it holds the entries of bank %0d",
+                         word, block, bank, other));
+        else if (bench.chain_table.next(later) && chain_word_fits(later, bank, word, data))
           fail($sformatf("chain word %0d of block %0d written while block %0d still has beats to leave",
                          word, later, block));
         else
-          fail($sformatf("chain word %0d of block %0d written with entries %h and %h (bit 34 %b), %s", word,
+          fail($sformatf("chain word %0d of block %0d written with entries %h and %h (bit 34 %b), %s %0d", word,
                          block, {data[16:0], data[36:35]}, {data[33:17], data[38:37]}, data[34],
-                         "which no bank's positions hold"));
+                         "which no positions hold in bank", bank));
         return;
       end
       chain_writes++;

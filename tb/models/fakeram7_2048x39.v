@@ -33,9 +33,15 @@ module fakeram7_2048x39 (
       macro_watch::idle_enables++;
     end
 
+  // Chain bank of this macro
+  int bank;
+
+  initial bank = macro_watch::bank_of($sformatf("%m"), "gen_chain[");
+
   // Writes for the testbench's check of the chain entries
   always @(posedge clk)
     if (macro_watch::chain_log && ce_in === 1'b1 && we_in === 1'b1) begin
+      macro_watch::chain_banks.push_back(bank);
       macro_watch::chain_words.push_back(addr_in);
       macro_watch::chain_data.push_back(wd_in);
     end
