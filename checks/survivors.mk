@@ -18,7 +18,7 @@ survivor-check: $(RTL) $(SIM_MODELS) $(BENCH_FILES) checks/survivor_trial.py che
 	    log=$(SURVIVOR_DIR)/rtl/$$(echo "$$args" | tr -d '+' | tr ' =' ',_').log; \
 	    status=0; $(SURVIVOR_SIM) $(RTL) $(SIM_MODELS) $(BENCH_FILES) $$args +period_ns=1 > $$log 2>&1 || status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
-	        && grep -q '^no macro enabled in [0-9]* idle cycles$$' $$log \
+	        && grep -Eq '^no macro enabled in [0-9]+ idle cycles of [1-9][0-9]* intervals$$' $$log \
 	        && grep -Eq ', [1-9][0-9]* chain writes$$' $$log; then \
 	        echo "RTL, $$args: pass, $$(grep -Eo '[0-9]+ chain writes$$' $$log)"; \
 	    else \
@@ -27,8 +27,8 @@ survivor-check: $(RTL) $(SIM_MODELS) $(BENCH_FILES) checks/survivor_trial.py che
 	done; \
 	for trial in $(SURVIVOR_TRIALS); do \
 	    case $$trial in \
-	        head_ce_high) message='macro enables in [0-9]+ idle cycles, the first at .*gen_head\[1\]' ;; \
-	        read_low_high) message='macro enables in [0-9]+ idle cycles, the first at .*gen_head\[0\]' ;; \
+	        head_ce_high) message='macro enabled in an idle cycle, .* at .*gen_head\[1\]' ;; \
+	        read_low_high) message='macro enabled in an idle cycle, .* at .*gen_head\[0\]' ;; \
 	        read_check_inverted) message='chain word [0-9]+ of block [0-9]+ written with entries' ;; \
 	        *) message='^BENCH FAIL' ;; \
 	    esac; \

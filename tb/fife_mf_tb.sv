@@ -832,6 +832,7 @@ module fife_mf_tb;
     held_valid = 0;
     bench.model_reset();
     bench.drive_q.delete();
+    clear_idle_state();
   endtask
 
   task automatic reset_rise(real fraction);
@@ -900,6 +901,65 @@ module fife_mf_tb;
   endfunction
 
   // ---------------------------------------------------------------------
+  // Idle macros
+
+  // The block is idle once every block taken has closed and all its lists have left, and the
+  // head sweep is done, until the next data beat is taken. No macro may be enabled then. The
+  // sweep starts after a block's last head write, which comes before its last list leaves, so
+  // it is done SWEEP_CYCLES after the last data beat or list beat, and after a reset it is done
+  // when s_axis_tready first rises. The margin covers the few cycles between the head write
+  // and the sweep's first row. The bench sets the flag before the edge that it judges, and an
+  // edge that takes a data beat is not judged.
+  localparam int IDLE_MARGIN = 16;
+  bit     in_block = 0;
+  bit     block_has_bytes = 0;
+  longint blocks_in = 0;
+  longint blocks_out = 0;
+  longint quiet_from = 0;
+  longint idle_cycles = 0;
+  longint idle_intervals = 0;
+  bit     idle_before = 0;
+
+  // Enables at the edge before this sample
+  function automatic void check_idle_enables();
+    if (macro_watch::idle_enables > 0)
+      fail($sformatf("macro enabled in an idle cycle, after %0d idle cycles in %0d intervals, at %s",
+                     idle_cycles, idle_intervals, macro_watch::idle_enabler));
+    if (macro_watch::idle) idle_cycles++;
+    idle_before = macro_watch::idle;
+    macro_watch::idle = 0;
+  endfunction
+
+  function automatic void clear_idle_state();
+    in_block = 0;
+    block_has_bytes = 0;
+    blocks_in = 0;
+    blocks_out = 0;
+  endfunction
+
+  // Transfers at the coming edge
+  function automatic void track_idle(bit data_taken, bit beat_left);
+    if (data_taken) begin
+      quiet_from = cycle + 1;
+      if (s_axis_tkeep[0]) block_has_bytes = 1;
+      in_block = !s_axis_tlast;
+      if (s_axis_tlast && block_has_bytes) blocks_in++;
+      if (s_axis_tlast) block_has_bytes = 0;
+    end
+    if (beat_left) begin
+      quiet_from = cycle + 1;
+      if (m_data[18]) blocks_out++;
+    end
+  endfunction
+
+  function automatic void set_idle(bit data_taken);
+    bit idle = rst_n === 1'b1 && !reset_closed && first_ready_cycle >= 0 && !data_taken && !in_block
+               && blocks_in == blocks_out && cycle + 1 - quiet_from > SWEEP_CYCLES + IDLE_MARGIN;
+    if (idle && !idle_before) idle_intervals++;
+    macro_watch::idle = idle;
+  endfunction
+
+  // ---------------------------------------------------------------------
   // Cycle loop
 
   // Inputs change a quarter period after the rising edge and outputs are sampled just before the
@@ -938,8 +998,10 @@ module fife_mf_tb;
   endtask
 
   task automatic sample();
+    bit data_taken;
     check_first_beat();
     check_chain_writes();
+    check_idle_enables();
     if (reset_acted) begin
       if ($isunknown(m_valid)) fail("m_valid is unknown after reset");
       if ($isunknown(s_axis_tready)) fail("s_axis_tready is unknown after reset");
@@ -986,6 +1048,11 @@ module fife_mf_tb;
     end
     held_valid = m_valid && !m_ready;
     held_data = m_data;
+
+    // Idle state after this cycle's transfers
+    data_taken = s_axis_tvalid && s_axis_tready === 1'b1 && !s_axis_tuser;
+    track_idle(data_taken, m_valid === 1'b1 && m_ready);
+    set_idle(data_taken);
 
     // Output handshake
     if (m_valid && m_ready) begin
@@ -1050,20 +1117,11 @@ module fife_mf_tb;
     while (out_block_ends < count) @(posedge core_clock);
   endtask
 
-  // With every list out and the sweep done the block is idle, and no macro may be enabled.
-  localparam int IDLE_CYCLES = 64;
-
-  task automatic check_idle_macros();
+  // The run ends idle, and the idle check must have judged it
+  task automatic check_idle_end();
     if (s_axis_tready !== 1'b1) fail("s_axis_tready is low with every list out and nothing to send");
-    #(cycle_ns * 0.5);
-    macro_watch::idle = 1;
-    wait_cycles(IDLE_CYCLES);
-    #(cycle_ns * 0.5);
-    macro_watch::idle = 0;
-    if (macro_watch::idle_enables > 0)
-      fail($sformatf("%0d macro enables in %0d idle cycles, the first at %s", macro_watch::idle_enables,
-                     IDLE_CYCLES, macro_watch::idle_enabler));
-    $display("no macro enabled in %0d idle cycles", IDLE_CYCLES);
+    if (!idle_before) fail("the block is not idle 400 cycles after the last list left");
+    $display("no macro enabled in %0d idle cycles of %0d intervals", idle_cycles, idle_intervals);
   endtask
 
   task automatic finish_pass();
@@ -1073,7 +1131,8 @@ module fife_mf_tb;
     out_stall_percent = 0;
     out_hold_low = 0;
     wait_cycles(400);
-    check_idle_macros();
+    #(cycle_ns * 0.95);
+    check_idle_end();
     if (bench.hashed_total > 0 && chain_writes == 0) fail("no chain write reached the macro models");
     $display("checked %0d output beats of %0d blocks, %0d positions, %0d stream beats, %0d chain writes",
              out_beats, bench.block_count, bench.position_total, accepted_beats, chain_writes);
@@ -1330,9 +1389,12 @@ module fife_mf_tb;
     end
     wait_drained();
 
-    // A packet after an empty block, then changes under stalls
+    // A packet after an empty block, both while idle, then changes under stalls
+    wait_cycles(300);
     bench.push_beat('0, 16'h0000, 0, 1);
+    wait_cycles(300);
     bench.push_config(64, 4, 33, 14);
+    wait_cycles(300);
     bench.in_gap_percent = 20;
     bench.in_gap_max = 3;
     out_stall_percent = 30;
@@ -1383,6 +1445,13 @@ module fife_mf_tb;
       fail("the first beat after reset was not taken when s_axis_tready first rose");
     $display("s_axis_tready rose %0d cycles after reset", first_ready_cycle - release_cycle);
     wait_drained();
+
+    // Reset while idle, and idle again after the sweep
+    wait_cycles(300);
+    reset_fall(0.5);
+    wait_cycles(4);
+    reset_rise(0.5);
+    wait_cycles(400);
 
     // Output backed up at reset
     bench.gen_repeats(2000, 8, 30, 1000, 40);
