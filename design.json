@@ -38,6 +38,7 @@
       "+test=stalls +seed=2",
       "+test=turnover",
       "+test=drain",
+      "+test=rank",
       "+test=config",
       "+test=reset",
       "+test=edges",

@@ -6,6 +6,11 @@ package fife_mf_tb_pkg;
 
   localparam int BLOCK_MAX = 16384;
   localparam int GEN_MAX = BLOCK_MAX + 256;
+  localparam int CONTESTS = 6;
+  localparam int CONTEST_FIRST = 7800;
+  localparam int CONTEST_SPACING = 200;
+  localparam int CONTEST_MISSES = 24;
+  localparam int CONTEST_HITS_MAX = 12;
   localparam bit [31:0] HASH_MULTIPLIER = 32'd2654435761;
   localparam bit [31:0] HASH_INVERSE = 32'h0E8B_2F51;
 
@@ -565,6 +570,66 @@ package fife_mf_tb_pkg;
       return 0;
     endfunction
 
+    // Ranking contests
+    // Each contest pairs the walk of an older position with that of a newer one on another lane.
+    // Both walks first visit hits whose rows lie in window banks k and k + 1, where k is the
+    // contest's number, in rows that no other planted hit uses. The hits match fewer than 4
+    // bytes, so the lists stay empty. Then come 24 candidates with another check, which keep each
+    // walker busy until its lane has read every hit row, so neither lane is draining while their
+    // hits meet on the two banks. The walkers are idle when the two records come, so the older
+    // position's walk also starts first.
+    int contest_lanes [CONTESTS][2] = '{'{0, 1}, '{1, 2}, '{2, 3}, '{0, 2}, '{1, 3}, '{0, 3}};
+    int contest_hit_counts [2] = '{12, 8};
+    int contest_positions [CONTESTS][2];
+    int contest_hits [CONTESTS][2][CONTEST_HITS_MAX];
+
+    // The lane of a position is its record count since reset mod 4, so the block must be the
+    // first after reset.
+    function bit plant_contests(int length);
+      bit [31:0] hashes [CONTESTS][2];
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        bit distinct = 1;
+        gen_random(length, 256);
+        clear_plants();
+        for (int contest = 0; contest < CONTESTS; contest++) begin
+          int older = CONTEST_FIRST + CONTEST_SPACING * contest + contest_lanes[contest][0];
+          int newer = older + contest_lanes[contest][1] - contest_lanes[contest][0];
+
+          // The two words overlap, so their bytes are kept as drawn
+          fix_word(older, newer + 4 - older);
+          fix_word(newer, 4);
+          contest_positions[contest] = '{older, newer};
+          for (int side = 0; side < 2; side++) begin
+            hashes[contest][side] = gram_hash(contest_positions[contest][side]);
+            foreach (planted_buckets[index])
+              if (planted_buckets[index] == hashes[contest][side][31:20]) distinct = 0;
+            planted_buckets.push_back(hashes[contest][side][31:20]);
+          end
+        end
+        if (!distinct) continue;
+
+        for (int contest = 0; contest < CONTESTS; contest++) begin
+          for (int side = 0; side < 2; side++) begin
+            int walk = 2 * contest + side;
+            int count = contest_hit_counts[side];
+
+            // Hits nearest first, in rows 8m + contest with m from 10 up
+            for (int hit = 0; hit < count; hit++) begin
+              int row = 8 * (10 + 12 * side + count - 1 - hit) + contest;
+              int candidate = 32 * row + (side ? 14 : 4);
+              plant_hit(candidate, hashes[contest][side]);
+              contest_hits[contest][side][hit] = candidate;
+            end
+
+            for (int miss = 0; miss < CONTEST_MISSES; miss++)
+              plant_miss(41 + 2 * side + 8 * (2 * CONTESTS * miss + walk), hashes[contest][side]);
+          end
+        end
+        if (clear_strays()) return 1;
+      end
+      return 0;
+    endfunction
+
     // Random bytes in which the given position finds 5 equal bytes at its nearest candidate and
     // 20 at the next one, at 10
     function void gen_short_first(int length, int position);
@@ -781,6 +846,7 @@ module fife_mf_tb;
   realtime fall_time = 0;
   bit      in_take = 0;
   longint  accepted_beats = 0;
+  longint  take_cycles [$];
   longint  mark_cycle = -1;
   longint  intake_idle = 0;
   longint  release_cycle = -1;
@@ -1028,6 +1094,7 @@ module fife_mf_tb;
       if (!rst_n) closing_in_beats++;
       in_take = 1;
       accepted_beats++;
+      if (macro_watch::read_log) take_cycles.push_back(cycle + 1);
       intake_idle = 0;
       if (bench.drive_q.size() > 0 && bench.drive_q[0].mark) mark_cycle = cycle;
     end else if (bench.drive_q.size() > 0 && m_ready) begin
@@ -1332,6 +1399,123 @@ module fife_mf_tb;
                    length - 8 - 8 * walk);
     bench.gen_random(2000, 256);
     for (int index = 0; index < 32; index++) bench.gen[index] = ~row_zero[index];
+    bench.push_block(bench.gen_length);
+  endtask
+
+  // Window ranking
+  // The hits of each contest are read in walk order, so each hit's chain read and its rows can be
+  // found in the logs in turn. A hit waits for its rows from the later of two edges: that of its
+  // chain read plus TOKEN_CYCLES, and the one after its lane took the previous hit's last row. The
+  // first hit is not judged, since tokens of the walker's previous walk may still be ahead of it.
+  // A read of the other walk's row on that bank while a hit waits is a contested read, which the
+  // newer walk must win.
+  //
+  // TOKEN_CYCLES covers the test stage, the token register and the queue head. The rank run on the
+  // RTL reads the rows of every hit that meets no contest exactly 4 edges after its chain read.
+  localparam int TOKEN_CYCLES = 4;
+
+  function automatic longint edge_cycle(realtime time_ns);
+    return longint'(time_ns / period_ns + 0.5);
+  endfunction
+
+  function automatic longint find_chain_read(int candidate, longint after);
+    foreach (macro_watch::chain_read_banks[index]) begin
+      longint read_edge = edge_cycle(macro_watch::chain_read_times[index]);
+      if (macro_watch::chain_read_banks[index] == candidate % 4 && read_edge > after
+          && macro_watch::chain_read_words[index] == 11'(candidate >> 3))
+        return read_edge;
+    end
+    return -1;
+  endfunction
+
+  function automatic longint find_window_read(int bank, int row, longint from);
+    foreach (macro_watch::window_read_banks[index]) begin
+      longint read_edge = edge_cycle(macro_watch::window_read_times[index]);
+      if (macro_watch::window_read_banks[index] == bank && read_edge >= from
+          && macro_watch::window_read_addresses[index] == 6'(row >> 3))
+        return read_edge;
+    end
+    return -1;
+  endfunction
+
+  function automatic void check_contests(int first_beat);
+    longint contested_total = 0;
+    for (int contest = 0; contest < CONTESTS; contest++) begin
+      longint waits [2][CONTEST_HITS_MAX];
+      longint reads [2][CONTEST_HITS_MAX][2];
+      longint contested = 0;
+
+      // Chain reads and row reads of every hit
+      for (int side = 0; side < 2; side++) begin
+        int     position = bench.contest_positions[contest][side];
+        longint chain = take_cycles[first_beat + (position + 31) / 16];
+        longint served = -1;
+        for (int hit = 0; hit < bench.contest_hit_counts[side]; hit++) begin
+          int candidate = bench.contest_hits[contest][side][hit];
+          chain = find_chain_read(candidate, chain);
+          if (chain < 0) begin
+            fail($sformatf("window ranking: no chain read of hit %0d of the walk of %0d", candidate, position));
+            return;
+          end
+          waits[side][hit] = (hit > 0 && served + 1 > chain + TOKEN_CYCLES) ? served + 1 : chain + TOKEN_CYCLES;
+          for (int half = 0; half < 2; half++) begin
+            reads[side][hit][half] = find_window_read(contest + half, (candidate >> 5) + half, waits[side][hit]);
+            if (reads[side][hit][half] < 0) begin
+              fail($sformatf("window ranking: row %0d of hit %0d of the walk of %0d was not read",
+                             (candidate >> 5) + half, candidate, position));
+              return;
+            end
+          end
+          served = (reads[side][hit][0] > reads[side][hit][1]) ? reads[side][hit][0] : reads[side][hit][1];
+        end
+      end
+
+      // Reads of one walk while a hit of the other waits on the same bank
+      for (int side = 0; side < 2; side++) begin
+        for (int hit = 1; hit < bench.contest_hit_counts[side]; hit++) begin
+          for (int half = 0; half < 2; half++) begin
+            for (int other = 0; other < bench.contest_hit_counts[1 - side]; other++) begin
+              longint read = reads[1 - side][other][half];
+              int     won = (bench.contest_hits[contest][1 - side][other] >> 5) + half;
+              int     waited = (bench.contest_hits[contest][side][hit] >> 5) + half;
+              if (read < waits[side][hit] || read >= reads[side][hit][half]) continue;
+              contested++;
+              if (side == 1)
+                fail($sformatf("window ranking: bank %0d read row %0d of the walk of %0d at cycle %0d %s %0d",
+                               contest + half, won, bench.contest_positions[contest][0], read,
+                               "while the newer walk waited for row", waited));
+            end
+          end
+        end
+      end
+      if (contested == 0)
+        fail($sformatf("window ranking: contest %0d between the walks of %0d and %0d had no contested read", contest,
+                       bench.contest_positions[contest][0], bench.contest_positions[contest][1]));
+      contested_total += contested;
+    end
+    $display("window ranking: %0d contested reads in %0d contests, each won by the newer walk", contested_total,
+             CONTESTS);
+  endfunction
+
+  task automatic run_rank();
+    int length = 9216;
+    int first_beat;
+
+    // The contest block must be the first after reset
+    if (!bench.plant_contests(length)) fail("no contest block was found without stray grams");
+    macro_watch::read_log = 1;
+    bench.push_config(64, 4, 33, 14);
+    first_beat = bench.drive_q.size();
+    bench.push_block(length);
+    wait_drained();
+    macro_watch::read_log = 0;
+    check_contests(first_beat);
+
+    // A packet while idle, then a short block at its settings
+    wait_cycles(300);
+    bench.push_config(16, 5, 20, 12);
+    wait_cycles(300);
+    bench.gen_repeats(200, 8, 30, 150, 20);
     bench.push_block(bench.gen_length);
   endtask
 
@@ -1696,6 +1880,7 @@ module fife_mf_tb;
       "stalls":   run_stalls();
       "turnover": run_turnover();
       "drain":    run_drain();
+      "rank":     run_rank();
       "config":   run_config();
       "reset":    run_reset();
       "edges":    run_edges();

@@ -46,4 +46,12 @@ module fakeram7_2048x39 (
       macro_watch::chain_data.push_back(wd_in);
     end
 
+  // Reads for the testbench's check of the window ranking
+  always @(posedge clk)
+    if (macro_watch::read_log && ce_in === 1'b1 && we_in === 1'b0) begin
+      macro_watch::chain_read_banks.push_back(bank);
+      macro_watch::chain_read_words.push_back(addr_in);
+      macro_watch::chain_read_times.push_back($realtime);
+    end
+
 endmodule

@@ -33,4 +33,17 @@ module fakeram7_64x256 (
       macro_watch::idle_enables++;
     end
 
+  // Window bank of this macro
+  int bank;
+
+  initial bank = macro_watch::bank_of($sformatf("%m"), "gen_bank[");
+
+  // Reads for the testbench's check of the window ranking
+  always @(posedge clk)
+    if (macro_watch::read_log && ce_in === 1'b1 && we_in === 1'b0) begin
+      macro_watch::window_read_banks.push_back(bank);
+      macro_watch::window_read_addresses.push_back(addr_in);
+      macro_watch::window_read_times.push_back($realtime);
+    end
+
 endmodule

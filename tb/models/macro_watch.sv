@@ -12,6 +12,15 @@ package macro_watch;
   bit [10:0] chain_words [$];
   bit [38:0] chain_data [$];
 
+  // Reads of the chain and window macros, with the time of their clock edge
+  bit        read_log = 0;
+  int        chain_read_banks [$];
+  bit [10:0] chain_read_words [$];
+  realtime   chain_read_times [$];
+  int        window_read_banks [$];
+  bit [5:0]  window_read_addresses [$];
+  realtime   window_read_times [$];
+
   // Bank number from the instance path, such as 7 from u_backend.gen_bank[7].u_sram_window.u_macro.
   // Synthesis keeps these names, so the lookup also works on the flat netlists.
   function automatic int bank_of(string path, string group);
