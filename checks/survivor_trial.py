@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Write a copy of the RTL with one of the sign-off's surviving mutants put back in."""
+"""Write a copy of the RTL with one surviving mutant or planted fault put back in."""
 
 import argparse
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -47,11 +48,35 @@ def order_4_inverted(folder):
     subprocess.run([sys.executable, str(script), str(path), str(path), "--bit", "4"], check=True)
 
 
+# Chain banks 1 and 2 trade places behind their wrappers, so each macro holds the other's words
+# and the lists stay as they were
+def chain_banks_swapped(folder):
+    path = folder / "fife_mf.v"
+    text = path.read_text()
+    start = text.find("begin : gen_chain\n")
+    end = text.find("      sram_chain u_sram_chain (", start)
+    if start < 0 or end < 0:
+        sys.exit("survivor_trial: the chain bank loop not found")
+    block = re.sub(r"\bbank\b", "logical", text[start:end])
+    block = block.replace("begin : gen_chain\n",
+                          "begin : gen_chain\n      localparam integer logical = (bank == 1) ? 2 : (bank == 2) ? 1 : bank;\n", 1)
+    path.write_text(text[:start] + block + text[end:])
+
+
+# A configuration packet starts a head sweep, which enables both head macros while the block is idle
+def sweep_on_packet(folder):
+    path = folder / "insert.v"
+    path.write_text(replace_once(path.read_text(), "    end else if (insert_finish) begin\n",
+                                 "    end else if (insert_finish | cfg_load) begin\n", "the start of the head sweep"))
+
+
 MUTANTS = {
     "head_ce_high": head_ce_high,
     "read_check_inverted": read_check_inverted,
     "read_low_high": read_low_high,
     "order_4_inverted": order_4_inverted,
+    "chain_banks_swapped": chain_banks_swapped,
+    "sweep_on_packet": sweep_on_packet,
 }
 
 
