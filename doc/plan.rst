@@ -957,8 +957,8 @@ and V0, stays as in the base.
    flops the base's own minimum-match skip reads. Settings change only when the
    pipeline is empty, so one flop is enough.
 
-Both changes are written as RTL patches in the first milestone and counted in cells
-on the first base netlist, before the outline is frozen.
+Both changes are written as RTL patches and counted in cells on the first base
+netlist by RTL freeze, when the outline is fixed.
 
 The changes made on the routed base of run r06 showed what the cell count did not:
 neither met the cycle. The far rule's term followed the output's list mux, whose
