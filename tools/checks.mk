@@ -65,3 +65,6 @@ scan-check: $(SCAN_NETLIST) $(KIT_MODELS) $(MACRO_MODELS) checks/scan_shift_tb.s
 	    checks/scan_shift_tb.sv,scan shift: PASS)
 
 .PHONY: reset-check reset-check-rtl reset-check-netlist scan-check
+
+# The testbench on a netlist
+BENCH_NETLIST_SIM = $(NETLIST_SIM) --top $(BENCH_TOP)
