@@ -73,6 +73,7 @@ include checks/checks.mk
 include checks/drain.mk
 include checks/rank.mk
 include checks/survivors.mk
+include checks/bench.mk
 
 # Equivalence proves the last netlist of the flow
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
