@@ -337,9 +337,17 @@ reads the same word on the next cycle. A window write wins its bank as well.
 A macro is enabled only in a cycle in which it is read or written: a head read,
 head write or sweep write, a chain read or write, a window read or a row write.
 Once every list has left and the sweep is done, every chip enable stays low until
-the next data beat is taken, so an idle block draws no macro power. The testbench
-checks this idle rule at the end of every run, and checks every chain word against
-the reference model as it is written, both at the pins of the macro models.
+the next data beat is taken, so an idle block draws no macro power.
+
+The testbench checks these rules at the pins of the macro models, which see the
+same pins in the RTL and in every netlist. No macro may be enabled in any idle cycle
+of a run, where the sweep counts as done 256 cycles, plus 16 for its start, after
+the last data beat taken or match beat sent, or at the first rise of
+``s_axis_tready`` after reset. Every chain word must hold the reference model's
+entries of the two positions that the table above maps to its bank and word. The
+``rank`` run checks the window bank ranking of the interface specification (section
+Requests that meet) in six planted contests, one for each pair of lanes, from the
+order of the reads at the chain and window macros.
 
 Clocks, resets and test
 -----------------------
