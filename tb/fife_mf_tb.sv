@@ -6,10 +6,13 @@ package fife_mf_tb_pkg;
 
   localparam int BLOCK_MAX = 16384;
   localparam int GEN_MAX = BLOCK_MAX + 256;
-  localparam int CONTESTS = 6;
-  localparam int CONTEST_FIRST = 7800;
-  localparam int CONTEST_SPACING = 200;
+  localparam int PAIRS = 6;
+  localparam int CONTESTS = 2 * PAIRS;
+  localparam int CONTEST_FIRST = 14552;
+  localparam int CONTEST_SPACING = 152;
   localparam int CONTEST_MISSES = 24;
+  localparam int CONTEST_LEAD = 6;
+  localparam int CONTEST_LEAD_FIRST = 14265;
   localparam int CONTEST_HITS_MAX = 12;
   localparam bit [31:0] HASH_MULTIPLIER = 32'd2654435761;
   localparam bit [31:0] HASH_INVERSE = 32'h0E8B_2F51;
@@ -497,11 +500,13 @@ package fife_mf_tb_pkg;
     endfunction
 
     function bit clear_strays();
+      bit planted_set [4096];
+      foreach (planted_buckets[index]) planted_set[planted_buckets[index]] = 1;
       for (int pass = 0; pass < 8; pass++) begin
         bit clean = 1;
         for (int place = 0; place + 4 <= gen_length; place++) begin
           bit [31:0] hash = gram_hash(place);
-          if (planted[place]) continue;
+          if (planted[place] || !planted_set[hash[31:20]]) continue;
           foreach (planted_buckets[index]) begin
             if (hash[31:20] != planted_buckets[index]) continue;
             clean = 0;
@@ -571,58 +576,112 @@ package fife_mf_tb_pkg;
     endfunction
 
     // Ranking contests
-    // Each contest pairs the walk of an older position with that of a newer one on another lane.
-    // Both walks first visit hits whose rows lie in window banks k and k + 1, where k is the
-    // contest's number, in rows that no other planted hit uses. The hits match fewer than 4
-    // bytes, so the lists stay empty. Then come 24 candidates with another check, which keep each
+    // Each contest pairs the walk of an older position with that of a newer one on another lane,
+    // and there is one contest of each kind for every pair of lanes. Both walks visit hits whose
+    // rows lie in window banks k and k + 1, where k is the pair's number, in rows that no other
+    // planted hit uses. The hits match fewer than 4 bytes, so the lists stay empty. The
+    // walkers are idle when the records come, so the older position's walk starts first.
+    //
+    // In the first kind both walks then visit 24 candidates with another check, which keep each
     // walker busy until its lane has read every hit row, so neither lane is draining while their
-    // hits meet on the two banks. The walkers are idle when the two records come, so the older
-    // position's walk also starts first.
-    int contest_lanes [CONTESTS][2] = '{'{0, 1}, '{1, 2}, '{2, 3}, '{0, 2}, '{1, 3}, '{0, 3}};
-    int contest_hit_counts [2] = '{12, 8};
-    int contest_positions [CONTESTS][2];
+    // hits meet and the newer walk must win. In the second kind the older walk first visits 6
+    // candidates with another check, so that its hits meet those of the newer walk, and ends
+    // after 4 hits, too few to fill its queue. Its walker then starts the next walk of its lane,
+    // whose only candidate has another check and whose chain read shows when the older lane
+    // began to drain. From then on the older walk must win. Its walker then holds the newest
+    // walk, so these contests do not tell the draining term from the age order.
+    int contest_lanes [PAIRS][2] = '{'{0, 1}, '{1, 2}, '{2, 3}, '{0, 2}, '{1, 3}, '{0, 3}};
+    int contest_hit_counts [2][2] = '{'{12, 8}, '{4, 12}};
+    int contest_positions [CONTESTS][3];
     int contest_hits [CONTESTS][2][CONTEST_HITS_MAX];
+    int contest_next_candidates [CONTESTS];
+
+    // The other half of a watched chain word holds a gram of a bucket of its own, which no walk
+    // visits, so that the word is read only for the planted candidate. The three grams between
+    // the two words can take no other byte, so their buckets must be free as well.
+    function void plant_quiet(int candidate, ref bit used [4096]);
+      int quiet = candidate ^ 4;
+      int first = (quiet < candidate) ? quiet : candidate;
+      bit [11:0] bucket;
+      bit free;
+      do begin
+        bucket = 12'(rnd());
+        put_word(quiet, {bucket, 20'(rnd())} * HASH_INVERSE);
+        free = !used[bucket];
+        for (int place = first + 1; place < first + 4; place++) begin
+          bit [31:0] hash = gram_hash(place);
+          if (used[hash[31:20]] || hash[31:20] == bucket) free = 0;
+        end
+      end while (!free);
+      used[bucket] = 1;
+      for (int place = first + 1; place < first + 4; place++) begin
+        bit [31:0] hash = gram_hash(place);
+        used[hash[31:20]] = 1;
+      end
+      fix_word(quiet, 4);
+      planted_buckets.push_back(bucket);
+    endfunction
 
     // The lane of a position is its record count since reset mod 4, so the block must be the
     // first after reset.
     function bit plant_contests(int length);
-      bit [31:0] hashes [CONTESTS][2];
+      bit [31:0] hashes [CONTESTS][3];
+      bit        used [4096];
       for (int attempt = 0; attempt < 100; attempt++) begin
         bit distinct = 1;
         gen_random(length, 256);
         clear_plants();
         for (int contest = 0; contest < CONTESTS; contest++) begin
-          int older = CONTEST_FIRST + CONTEST_SPACING * contest + contest_lanes[contest][0];
-          int newer = older + contest_lanes[contest][1] - contest_lanes[contest][0];
+          int kind = contest / PAIRS;
+          int pair = contest % PAIRS;
+          int older = CONTEST_FIRST + CONTEST_SPACING * contest + contest_lanes[pair][0];
+          int newer = older + contest_lanes[pair][1] - contest_lanes[pair][0];
+          int words = kind ? 3 : 2;
 
-          // The two words overlap, so their bytes are kept as drawn
-          fix_word(older, newer + 4 - older);
+          // The words overlap, so their bytes are kept as drawn
+          fix_word(older, older + 4 * kind + 4 - older);
           fix_word(newer, 4);
-          contest_positions[contest] = '{older, newer};
-          for (int side = 0; side < 2; side++) begin
-            hashes[contest][side] = gram_hash(contest_positions[contest][side]);
+          if (kind) fix_word(older + 4, 4);
+          contest_positions[contest] = '{older, newer, older + 4};
+          for (int word = 0; word < words; word++) begin
+            hashes[contest][word] = gram_hash(contest_positions[contest][word]);
             foreach (planted_buckets[index])
-              if (planted_buckets[index] == hashes[contest][side][31:20]) distinct = 0;
-            planted_buckets.push_back(hashes[contest][side][31:20]);
+              if (planted_buckets[index] == hashes[contest][word][31:20]) distinct = 0;
+            planted_buckets.push_back(hashes[contest][word][31:20]);
           end
         end
         if (!distinct) continue;
+        foreach (used[bucket]) used[bucket] = 0;
+        foreach (planted_buckets[index]) used[planted_buckets[index]] = 1;
 
         for (int contest = 0; contest < CONTESTS; contest++) begin
+          int kind = contest / PAIRS;
+          int pair = contest % PAIRS;
+          int first_row = 20 + 20 * kind;
           for (int side = 0; side < 2; side++) begin
+            int count = contest_hit_counts[kind][side];
             int walk = 2 * contest + side;
-            int count = contest_hit_counts[side];
 
-            // Hits nearest first, in rows 8m + contest with m from 10 up
+            // Hits nearest first, in rows 8m + pair
             for (int hit = 0; hit < count; hit++) begin
-              int row = 8 * (10 + 12 * side + count - 1 - hit) + contest;
+              int row = 8 * (first_row + contest_hit_counts[kind][0] * side + count - 1 - hit) + pair;
               int candidate = 32 * row + (side ? 14 : 4);
               plant_hit(candidate, hashes[contest][side]);
+              plant_quiet(candidate, used);
               contest_hits[contest][side][hit] = candidate;
             end
 
-            for (int miss = 0; miss < CONTEST_MISSES; miss++)
-              plant_miss(41 + 2 * side + 8 * (2 * CONTESTS * miss + walk), hashes[contest][side]);
+            if (kind == 0 || side == 1)
+              for (int miss = 0; miss < CONTEST_MISSES; miss++)
+                plant_miss(41 + 2 * side + 8 * (2 * CONTESTS * miss + walk), hashes[contest][side]);
+            else
+              for (int miss = 0; miss < CONTEST_LEAD; miss++)
+                plant_miss(CONTEST_LEAD_FIRST + 8 * (CONTEST_LEAD * pair + miss), hashes[contest][side]);
+          end
+          if (kind) begin
+            contest_next_candidates[contest] = 41 + 8 * (2 * CONTESTS * CONTEST_MISSES + contest);
+            plant_miss(contest_next_candidates[contest], hashes[contest][2]);
+            plant_quiet(contest_next_candidates[contest], used);
           end
         end
         if (clear_strays()) return 1;
@@ -1407,8 +1466,12 @@ module fife_mf_tb;
   // found in the logs in turn. A hit waits for its rows from the later of two edges: that of its
   // chain read plus TOKEN_CYCLES, and the one after its lane took the previous hit's last row. The
   // first hit is not judged, since tokens of the walker's previous walk may still be ahead of it.
-  // A read of the other walk's row on that bank while a hit waits is a contested read, which the
-  // newer walk must win.
+  // A read of the other walk's row on that bank while a hit waits is a contested read.
+  //
+  // In a contest of the first kind the newer walk must win every contested read. In one of the
+  // second kind the older walk must win from the second edge after the chain read of its lane's
+  // next walk on, and reads before then are not judged. The RTL ranks that lane as draining from
+  // the first such edge, so the second leaves one edge of margin.
   //
   // TOKEN_CYCLES covers the test stage, the token register and the queue head. The rank run on the
   // RTL reads the rows of every hit that meets no contest exactly 4 edges after its chain read.
@@ -1418,29 +1481,44 @@ module fife_mf_tb;
     return longint'(time_ns / period_ns + 0.5);
   endfunction
 
-  function automatic longint find_chain_read(int candidate, longint after);
-    foreach (macro_watch::chain_read_banks[index]) begin
-      longint read_edge = edge_cycle(macro_watch::chain_read_times[index]);
-      if (macro_watch::chain_read_banks[index] == candidate % 4 && read_edge > after
-          && macro_watch::chain_read_words[index] == 11'(candidate >> 3))
-        return read_edge;
+  // The logs are in time order, so a search starts at the first read from the given edge on
+  function automatic int first_read_from(ref realtime times [$], input longint from);
+    int low = 0;
+    int high = times.size();
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (edge_cycle(times[middle]) < from) low = middle + 1;
+      else high = middle;
     end
+    return low;
+  endfunction
+
+  function automatic longint find_chain_read(int candidate, longint after);
+    for (int index = first_read_from(macro_watch::chain_read_times, after + 1);
+         index < macro_watch::chain_read_times.size(); index++)
+      if (macro_watch::chain_read_banks[index] == candidate % 4
+          && macro_watch::chain_read_words[index] == 11'(candidate >> 3))
+        return edge_cycle(macro_watch::chain_read_times[index]);
     return -1;
   endfunction
 
   function automatic longint find_window_read(int bank, int row, longint from);
-    foreach (macro_watch::window_read_banks[index]) begin
-      longint read_edge = edge_cycle(macro_watch::window_read_times[index]);
-      if (macro_watch::window_read_banks[index] == bank && read_edge >= from
+    for (int index = first_read_from(macro_watch::window_read_times, from);
+         index < macro_watch::window_read_times.size(); index++)
+      if (macro_watch::window_read_banks[index] == bank
           && macro_watch::window_read_addresses[index] == 6'(row >> 3))
-        return read_edge;
-    end
+        return edge_cycle(macro_watch::window_read_times[index]);
     return -1;
   endfunction
 
   function automatic void check_contests(int first_beat);
-    longint contested_total = 0;
+    longint contested_total [2] = '{0, 0};
     for (int contest = 0; contest < CONTESTS; contest++) begin
+      int     kind = contest / PAIRS;
+      int     bank = contest % PAIRS;
+      int     counts [2] = bench.contest_hit_counts[kind];
+      longint last_chain = -1;
+      longint drains = -1;
       longint waits [2][CONTEST_HITS_MAX];
       longint reads [2][CONTEST_HITS_MAX][2];
       longint contested = 0;
@@ -1450,7 +1528,7 @@ module fife_mf_tb;
         int     position = bench.contest_positions[contest][side];
         longint chain = take_cycles[first_beat + (position + 31) / 16];
         longint served = -1;
-        for (int hit = 0; hit < bench.contest_hit_counts[side]; hit++) begin
+        for (int hit = 0; hit < counts[side]; hit++) begin
           int candidate = bench.contest_hits[contest][side][hit];
           chain = find_chain_read(candidate, chain);
           if (chain < 0) begin
@@ -1459,7 +1537,7 @@ module fife_mf_tb;
           end
           waits[side][hit] = (hit > 0 && served + 1 > chain + TOKEN_CYCLES) ? served + 1 : chain + TOKEN_CYCLES;
           for (int half = 0; half < 2; half++) begin
-            reads[side][hit][half] = find_window_read(contest + half, (candidate >> 5) + half, waits[side][hit]);
+            reads[side][hit][half] = find_window_read(bank + half, (candidate >> 5) + half, waits[side][hit]);
             if (reads[side][hit][half] < 0) begin
               fail($sformatf("window ranking: row %0d of hit %0d of the walk of %0d was not read",
                              (candidate >> 5) + half, candidate, position));
@@ -1468,37 +1546,53 @@ module fife_mf_tb;
           end
           served = (reads[side][hit][0] > reads[side][hit][1]) ? reads[side][hit][0] : reads[side][hit][1];
         end
+        if (side == 0) last_chain = chain;
+      end
+
+      // Start of the older lane's next walk, which follows the older walk's last chain read
+      if (kind) begin
+        drains = find_chain_read(bench.contest_next_candidates[contest], last_chain);
+        if (drains < 0) begin
+          fail($sformatf("window ranking: no chain read of the walk of %0d", bench.contest_positions[contest][2]));
+          return;
+        end
+        drains += 2;
       end
 
       // Reads of one walk while a hit of the other waits on the same bank
       for (int side = 0; side < 2; side++) begin
-        for (int hit = 1; hit < bench.contest_hit_counts[side]; hit++) begin
+        for (int hit = 1; hit < counts[side]; hit++) begin
           for (int half = 0; half < 2; half++) begin
-            for (int other = 0; other < bench.contest_hit_counts[1 - side]; other++) begin
+            for (int other = 0; other < counts[1 - side]; other++) begin
               longint read = reads[1 - side][other][half];
               int     won = (bench.contest_hits[contest][1 - side][other] >> 5) + half;
               int     waited = (bench.contest_hits[contest][side][hit] >> 5) + half;
               if (read < waits[side][hit] || read >= reads[side][hit][half]) continue;
+              if (kind && read < drains) continue;
               contested++;
-              if (side == 1)
+              if (kind == 0 && side == 1)
                 fail($sformatf("window ranking: bank %0d read row %0d of the walk of %0d at cycle %0d %s %0d",
-                               contest + half, won, bench.contest_positions[contest][0], read,
+                               bank + half, won, bench.contest_positions[contest][0], read,
                                "while the newer walk waited for row", waited));
+              if (kind == 1 && side == 0)
+                fail($sformatf("window ranking: bank %0d read row %0d of the walk of %0d at cycle %0d %s %0d",
+                               bank + half, won, bench.contest_positions[contest][1], read,
+                               "while the draining walk waited for row", waited));
             end
           end
         end
       end
       if (contested == 0)
-        fail($sformatf("window ranking: contest %0d between the walks of %0d and %0d had no contested read", contest,
+        fail($sformatf("window ranking: the contest of the walks of %0d and %0d had no judged read",
                        bench.contest_positions[contest][0], bench.contest_positions[contest][1]));
-      contested_total += contested;
+      contested_total[kind] += contested;
     end
-    $display("window ranking: %0d contested reads in %0d contests, each won by the newer walk", contested_total,
-             CONTESTS);
+    $display("window ranking: %0d contested reads won by the newer walk and %0d by the draining one in %0d contests",
+             contested_total[0], contested_total[1], CONTESTS);
   endfunction
 
   task automatic run_rank();
-    int length = 9216;
+    int length = BLOCK_MAX;
     int first_beat;
 
     // The contest block must be the first after reset
