@@ -70,6 +70,14 @@ def sweep_on_packet(folder):
                                  "    end else if (insert_finish | cfg_load) begin\n", "the start of the head sweep"))
 
 
+# The crossbar's draining flag inverted, so that a lane still draining its walker's previous walk
+# ranks as if it were not
+def draining_inverted(folder):
+    path = folder / "window_xbar.v"
+    path.write_text(replace_once(path.read_text(), "  assign draining = head_tag ^ walk_tag;\n",
+                                 "  assign draining = ~(head_tag ^ walk_tag);\n", "the draining flag"))
+
+
 MUTANTS = {
     "head_ce_high": head_ce_high,
     "read_check_inverted": read_check_inverted,
@@ -77,6 +85,7 @@ MUTANTS = {
     "order_4_inverted": order_4_inverted,
     "chain_banks_swapped": chain_banks_swapped,
     "sweep_on_packet": sweep_on_packet,
+    "draining_inverted": draining_inverted,
 }
 
 

@@ -8,8 +8,8 @@
 SURVIVOR_DIR     := $(BUILD)/survivors
 SURVIVOR_TIMEOUT ?= 300
 SURVIVOR_RUNS    ?= +test=golden +test=edges +test=rank
-SURVIVOR_TRIALS  ?= head_ce_high read_low_high read_check_inverted order_4_inverted chain_banks_swapped \
-    sweep_on_packet
+SURVIVOR_TRIALS  ?= head_ce_high read_low_high read_check_inverted order_4_inverted draining_inverted \
+    chain_banks_swapped sweep_on_packet
 SURVIVOR_SIM      = timeout $(SURVIVOR_TIMEOUT) $(SIM)
 
 survivor-check: $(RTL) $(SIM_MODELS) $(BENCH_FILES) checks/survivor_trial.py checks/rank_trial.py
@@ -35,6 +35,7 @@ survivor-check: $(RTL) $(SIM_MODELS) $(BENCH_FILES) checks/survivor_trial.py che
 	        read_low_high) message='macro enabled in an idle cycle, .* at .*gen_head\[0\]' ;; \
 	        read_check_inverted) message='chain word [0-9]+ of block [0-9]+ written with entries' ;; \
 	        order_4_inverted) runs='+test=rank'; message='window ranking: bank [45] read row [0-9]+ of the walk of' ;; \
+	        draining_inverted) runs='+test=rank'; message='while the draining walk waited for row' ;; \
 	        chain_banks_swapped) runs='+test=golden'; message='written to bank [12], but it holds the entries of bank [12]' ;; \
 	        sweep_on_packet) runs='+test=rank'; message='macro enabled in an idle cycle, .* at .*gen_head\[[01]\]' ;; \
 	        *) message='^BENCH FAIL' ;; \
