@@ -346,8 +346,10 @@ the last data beat taken or match beat sent, or at the first rise of
 ``s_axis_tready`` after reset. Every chain word must hold the reference model's
 entries of the two positions that the table above maps to its bank and word. The
 ``rank`` run checks the window bank ranking of the interface specification (section
-Requests that meet) in six planted contests, one for each pair of lanes, from the
-order of the reads at the chain and window macros.
+Requests that meet) from the order of the reads at the chain and window macros, in
+twelve planted contests, two for each pair of lanes. In one the newer walk must
+win while neither lane drains, and in the other the older lane must win once its
+walker has started its next walk.
 
 Clocks, resets and test
 -----------------------
