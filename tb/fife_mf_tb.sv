@@ -623,7 +623,8 @@ package fife_mf_tb_pkg;
     endfunction
 
     // The lane of a position is its record count since reset mod 4, so the block must be the
-    // first after reset.
+    // first after reset. Misses lie below byte 4,800, hits in rows 160 to 445, then come the lead
+    // candidates of the second kind and from byte 14,552 the contests, 152 bytes apart.
     function bit plant_contests(int length);
       bit [31:0] hashes [CONTESTS][3];
       bit        used [4096];
@@ -639,7 +640,7 @@ package fife_mf_tb_pkg;
           int words = kind ? 3 : 2;
 
           // The words overlap, so their bytes are kept as drawn
-          fix_word(older, older + 4 * kind + 4 - older);
+          fix_word(older, 4 + 4 * kind);
           fix_word(newer, 4);
           if (kind) fix_word(older + 4, 4);
           contest_positions[contest] = '{older, newer, older + 4};
