@@ -6,6 +6,14 @@ package fife_mf_tb_pkg;
 
   localparam int BLOCK_MAX = 16384;
   localparam int GEN_MAX = BLOCK_MAX + 256;
+  localparam int PAIRS = 6;
+  localparam int CONTESTS = 2 * PAIRS;
+  localparam int CONTEST_FIRST = 14552;
+  localparam int CONTEST_SPACING = 152;
+  localparam int CONTEST_MISSES = 24;
+  localparam int CONTEST_LEAD = 6;
+  localparam int CONTEST_LEAD_FIRST = 14265;
+  localparam int CONTEST_HITS_MAX = 12;
   localparam bit [31:0] HASH_MULTIPLIER = 32'd2654435761;
   localparam bit [31:0] HASH_INVERSE = 32'h0E8B_2F51;
 
@@ -492,11 +500,13 @@ package fife_mf_tb_pkg;
     endfunction
 
     function bit clear_strays();
+      bit planted_set [4096];
+      foreach (planted_buckets[index]) planted_set[planted_buckets[index]] = 1;
       for (int pass = 0; pass < 8; pass++) begin
         bit clean = 1;
         for (int place = 0; place + 4 <= gen_length; place++) begin
           bit [31:0] hash = gram_hash(place);
-          if (planted[place]) continue;
+          if (planted[place] || !planted_set[hash[31:20]]) continue;
           foreach (planted_buckets[index]) begin
             if (hash[31:20] != planted_buckets[index]) continue;
             clean = 0;
@@ -559,6 +569,121 @@ package fife_mf_tb_pkg;
           for (int index = 0; index < 4; index++) gen[match + index] = gen[position + index];
           gen[match + 4] = ~gen[position + 4];
           fix_word(match, 5);
+        end
+        if (clear_strays()) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Ranking contests
+    // Each contest pairs the walk of an older position with that of a newer one on another lane,
+    // and there is one contest of each kind for every pair of lanes. Both walks visit hits whose
+    // rows lie in window banks k and k + 1, where k is the pair's number, in rows that no other
+    // planted hit uses. The hits match fewer than 4 bytes, so the lists stay empty. The
+    // walkers are idle when the records come, so the older position's walk starts first.
+    //
+    // In the first kind both walks then visit 24 candidates with another check, which keep each
+    // walker busy until its lane has read every hit row, so neither lane is draining while their
+    // hits meet and the newer walk must win. In the second kind the older walk first visits 6
+    // candidates with another check, so that its hits meet those of the newer walk, and ends
+    // after 4 hits, too few to fill its queue. Its walker then starts the next walk of its lane,
+    // whose only candidate has another check and whose chain read shows when the older lane
+    // began to drain. From then on the older walk must win. Its walker then holds the newest
+    // walk, so these contests do not tell the draining term from the age order.
+    int contest_lanes [PAIRS][2] = '{'{0, 1}, '{1, 2}, '{2, 3}, '{0, 2}, '{1, 3}, '{0, 3}};
+    int contest_hit_counts [2][2] = '{'{12, 8}, '{4, 12}};
+    int contest_positions [CONTESTS][3];
+    int contest_hits [CONTESTS][2][CONTEST_HITS_MAX];
+    int contest_next_candidates [CONTESTS];
+
+    // The other half of a watched chain word holds a gram of a bucket of its own, which no walk
+    // visits, so that the word is read only for the planted candidate. The three grams between
+    // the two words can take no other byte, so their buckets must be free as well.
+    function void plant_quiet(int candidate, ref bit used [4096]);
+      int quiet = candidate ^ 4;
+      int first = (quiet < candidate) ? quiet : candidate;
+      bit [11:0] bucket;
+      bit free;
+      do begin
+        bucket = 12'(rnd());
+        put_word(quiet, {bucket, 20'(rnd())} * HASH_INVERSE);
+        free = !used[bucket];
+        for (int place = first + 1; place < first + 4; place++) begin
+          bit [31:0] hash = gram_hash(place);
+          if (used[hash[31:20]] || hash[31:20] == bucket) free = 0;
+        end
+      end while (!free);
+      used[bucket] = 1;
+      for (int place = first + 1; place < first + 4; place++) begin
+        bit [31:0] hash = gram_hash(place);
+        used[hash[31:20]] = 1;
+      end
+      fix_word(quiet, 4);
+      planted_buckets.push_back(bucket);
+    endfunction
+
+    // The lane of a position is its record count since reset mod 4, so the block must be the
+    // first after reset. Misses lie below byte 4,800, hits in rows 160 to 445, then come the lead
+    // candidates of the second kind and from byte 14,552 the contests, 152 bytes apart.
+    function bit plant_contests(int length);
+      bit [31:0] hashes [CONTESTS][3];
+      bit        used [4096];
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        bit distinct = 1;
+        gen_random(length, 256);
+        clear_plants();
+        for (int contest = 0; contest < CONTESTS; contest++) begin
+          int kind = contest / PAIRS;
+          int pair = contest % PAIRS;
+          int older = CONTEST_FIRST + CONTEST_SPACING * contest + contest_lanes[pair][0];
+          int newer = older + contest_lanes[pair][1] - contest_lanes[pair][0];
+          int words = kind ? 3 : 2;
+
+          // The words overlap, so their bytes are kept as drawn
+          fix_word(older, 4 + 4 * kind);
+          fix_word(newer, 4);
+          if (kind) fix_word(older + 4, 4);
+          contest_positions[contest] = '{older, newer, older + 4};
+          for (int word = 0; word < words; word++) begin
+            hashes[contest][word] = gram_hash(contest_positions[contest][word]);
+            foreach (planted_buckets[index])
+              if (planted_buckets[index] == hashes[contest][word][31:20]) distinct = 0;
+            planted_buckets.push_back(hashes[contest][word][31:20]);
+          end
+        end
+        if (!distinct) continue;
+        foreach (used[bucket]) used[bucket] = 0;
+        foreach (planted_buckets[index]) used[planted_buckets[index]] = 1;
+
+        for (int contest = 0; contest < CONTESTS; contest++) begin
+          int kind = contest / PAIRS;
+          int pair = contest % PAIRS;
+          int first_row = 20 + 20 * kind;
+          for (int side = 0; side < 2; side++) begin
+            int count = contest_hit_counts[kind][side];
+            int walk = 2 * contest + side;
+
+            // Hits nearest first, in rows 8m + pair
+            for (int hit = 0; hit < count; hit++) begin
+              int row = 8 * (first_row + contest_hit_counts[kind][0] * side + count - 1 - hit) + pair;
+              int candidate = 32 * row + (side ? 14 : 4);
+              plant_hit(candidate, hashes[contest][side]);
+              plant_quiet(candidate, used);
+              contest_hits[contest][side][hit] = candidate;
+            end
+
+            if (kind == 0 || side == 1)
+              for (int miss = 0; miss < CONTEST_MISSES; miss++)
+                plant_miss(41 + 2 * side + 8 * (2 * CONTESTS * miss + walk), hashes[contest][side]);
+            else
+              for (int miss = 0; miss < CONTEST_LEAD; miss++)
+                plant_miss(CONTEST_LEAD_FIRST + 8 * (CONTEST_LEAD * pair + miss), hashes[contest][side]);
+          end
+          if (kind) begin
+            contest_next_candidates[contest] = 41 + 8 * (2 * CONTESTS * CONTEST_MISSES + contest);
+            plant_miss(contest_next_candidates[contest], hashes[contest][2]);
+            plant_quiet(contest_next_candidates[contest], used);
+          end
         end
         if (clear_strays()) return 1;
       end
@@ -710,32 +835,29 @@ module fife_mf_tb;
   // Chain entries at the macros
 
   // Every chain write holds the entries of positions q and q + 4 of the block in flight, the upper
-  // one 0 where q + 4 has no hash. Only the word address reaches the pins, so the write passes if
-  // one of the four banks fits. A block's chain writes come after the previous block has drained
+  // one 0 where q + 4 has no hash, at word q >> 3 of bank q mod 4. The models take their bank
+  // from the instance path. A block's chain writes come after the previous block has drained
   // and before its own last beat leaves, so the block in flight is that of the next expected beat.
   longint chain_writes = 0;
 
-  function automatic bit chain_word_fits(int block, bit [10:0] word, bit [38:0] data);
+  function automatic bit chain_word_fits(int block, int bank, bit [10:0] word, bit [38:0] data);
     bit [18:0] lower = {data[16:0], data[36:35]};
     bit [18:0] upper = {data[33:17], data[38:37]};
     int entries = bench.chain_table.exists(block) ? bench.chain_table[block].size() : 0;
-    if (data[34]) return 0;
-    for (int bank = 0; bank < 4; bank++) begin
-      int position = 8 * int'(word) + bank;
-      if (position >= entries) continue;
-      if (lower == bench.chain_table[block][position]
-          && upper == ((position + 4 < entries) ? bench.chain_table[block][position + 4] : 19'd0))
-        return 1;
-    end
-    return 0;
+    int position = 8 * int'(word) + bank;
+    if (data[34] || bank < 0 || bank > 3 || position >= entries) return 0;
+    return lower == bench.chain_table[block][position]
+           && upper == ((position + 4 < entries) ? bench.chain_table[block][position + 4] : 19'd0);
   endfunction
 
   function automatic void check_chain_writes();
     while (macro_watch::chain_words.size() > 0) begin
+      int        bank = macro_watch::chain_banks.pop_front();
       bit [10:0] word = macro_watch::chain_words.pop_front();
       bit [38:0] data = macro_watch::chain_data.pop_front();
       int        block;
       int        later;
+      int        other = -1;
 
       // Writes before the first reset, or while rst_n is low, belong to no block of the model
       if (!reset_acted || !rst_n) continue;
@@ -743,16 +865,25 @@ module fife_mf_tb;
         fail($sformatf("chain word %0d written with no block in flight", word));
         return;
       end
+      if (bank < 0) begin
+        fail("a chain macro has no bank number in its instance path");
+        return;
+      end
       block = bench.expect_block_q[0];
-      if (!chain_word_fits(block, word, data)) begin
+      if (!chain_word_fits(block, bank, word, data)) begin
         later = block;
-        if (bench.chain_table.next(later) && chain_word_fits(later, word, data))
+        for (int index = 0; index < 4; index++)
+          if (chain_word_fits(block, index, word, data)) other = index;
+        if (other >= 0)
+          fail($sformatf("chain word %0d of block %0d written to bank %0d, but it holds the entries of bank %0d",
+                         word, block, bank, other));
+        else if (bench.chain_table.next(later) && chain_word_fits(later, bank, word, data))
           fail($sformatf("chain word %0d of block %0d written while block %0d still has beats to leave",
                          word, later, block));
         else
-          fail($sformatf("chain word %0d of block %0d written with entries %h and %h (bit 34 %b), %s", word,
+          fail($sformatf("chain word %0d of block %0d written with entries %h and %h (bit 34 %b), %s %0d", word,
                          block, {data[16:0], data[36:35]}, {data[33:17], data[38:37]}, data[34],
-                         "which no bank's positions hold"));
+                         "which no positions hold in bank", bank));
         return;
       end
       chain_writes++;
@@ -775,6 +906,7 @@ module fife_mf_tb;
   realtime fall_time = 0;
   bit      in_take = 0;
   longint  accepted_beats = 0;
+  longint  take_cycles [$];
   longint  mark_cycle = -1;
   longint  intake_idle = 0;
   longint  release_cycle = -1;
@@ -826,6 +958,7 @@ module fife_mf_tb;
     held_valid = 0;
     bench.model_reset();
     bench.drive_q.delete();
+    clear_idle_state();
   endtask
 
   task automatic reset_rise(real fraction);
@@ -894,6 +1027,65 @@ module fife_mf_tb;
   endfunction
 
   // ---------------------------------------------------------------------
+  // Idle macros
+
+  // The block is idle once every block taken has closed and all its lists have left, and the
+  // head sweep is done, until the next data beat is taken. No macro may be enabled then. The
+  // sweep starts after a block's last head write, which comes before its last list leaves, so
+  // it is done SWEEP_CYCLES after the last data beat or list beat, and after a reset it is done
+  // when s_axis_tready first rises. The margin covers the few cycles between the head write
+  // and the sweep's first row. The bench sets the flag before the edge that it judges, and an
+  // edge that takes a data beat is not judged.
+  localparam int IDLE_MARGIN = 16;
+  bit     in_block = 0;
+  bit     block_has_bytes = 0;
+  longint blocks_in = 0;
+  longint blocks_out = 0;
+  longint quiet_from = 0;
+  longint idle_cycles = 0;
+  longint idle_intervals = 0;
+  bit     idle_before = 0;
+
+  // Enables at the edge before this sample
+  function automatic void check_idle_enables();
+    if (macro_watch::idle_enables > 0)
+      fail($sformatf("macro enabled in an idle cycle, after %0d idle cycles in %0d intervals, at %s",
+                     idle_cycles, idle_intervals, macro_watch::idle_enabler));
+    if (macro_watch::idle) idle_cycles++;
+    idle_before = macro_watch::idle;
+    macro_watch::idle = 0;
+  endfunction
+
+  function automatic void clear_idle_state();
+    in_block = 0;
+    block_has_bytes = 0;
+    blocks_in = 0;
+    blocks_out = 0;
+  endfunction
+
+  // Transfers at the coming edge
+  function automatic void track_idle(bit data_taken, bit beat_left);
+    if (data_taken) begin
+      quiet_from = cycle + 1;
+      if (s_axis_tkeep[0]) block_has_bytes = 1;
+      in_block = !s_axis_tlast;
+      if (s_axis_tlast && block_has_bytes) blocks_in++;
+      if (s_axis_tlast) block_has_bytes = 0;
+    end
+    if (beat_left) begin
+      quiet_from = cycle + 1;
+      if (m_data[18]) blocks_out++;
+    end
+  endfunction
+
+  function automatic void set_idle(bit data_taken);
+    bit idle = rst_n === 1'b1 && !reset_closed && first_ready_cycle >= 0 && !data_taken && !in_block
+               && blocks_in == blocks_out && cycle + 1 - quiet_from > SWEEP_CYCLES + IDLE_MARGIN;
+    if (idle && !idle_before) idle_intervals++;
+    macro_watch::idle = idle;
+  endfunction
+
+  // ---------------------------------------------------------------------
   // Cycle loop
 
   // Inputs change a quarter period after the rising edge and outputs are sampled just before the
@@ -932,8 +1124,10 @@ module fife_mf_tb;
   endtask
 
   task automatic sample();
+    bit data_taken;
     check_first_beat();
     check_chain_writes();
+    check_idle_enables();
     if (reset_acted) begin
       if ($isunknown(m_valid)) fail("m_valid is unknown after reset");
       if ($isunknown(s_axis_tready)) fail("s_axis_tready is unknown after reset");
@@ -960,6 +1154,7 @@ module fife_mf_tb;
       if (!rst_n) closing_in_beats++;
       in_take = 1;
       accepted_beats++;
+      if (macro_watch::read_log) take_cycles.push_back(cycle + 1);
       intake_idle = 0;
       if (bench.drive_q.size() > 0 && bench.drive_q[0].mark) mark_cycle = cycle;
     end else if (bench.drive_q.size() > 0 && m_ready) begin
@@ -980,6 +1175,11 @@ module fife_mf_tb;
     end
     held_valid = m_valid && !m_ready;
     held_data = m_data;
+
+    // Idle state after this cycle's transfers
+    data_taken = s_axis_tvalid && s_axis_tready === 1'b1 && !s_axis_tuser;
+    track_idle(data_taken, m_valid === 1'b1 && m_ready);
+    set_idle(data_taken);
 
     // Output handshake
     if (m_valid && m_ready) begin
@@ -1044,20 +1244,11 @@ module fife_mf_tb;
     while (out_block_ends < count) @(posedge core_clock);
   endtask
 
-  // With every list out and the sweep done the block is idle, and no macro may be enabled.
-  localparam int IDLE_CYCLES = 64;
-
-  task automatic check_idle_macros();
+  // The run ends idle, and the idle check must have judged it
+  task automatic check_idle_end();
     if (s_axis_tready !== 1'b1) fail("s_axis_tready is low with every list out and nothing to send");
-    #(cycle_ns * 0.5);
-    macro_watch::idle = 1;
-    wait_cycles(IDLE_CYCLES);
-    #(cycle_ns * 0.5);
-    macro_watch::idle = 0;
-    if (macro_watch::idle_enables > 0)
-      fail($sformatf("%0d macro enables in %0d idle cycles, the first at %s", macro_watch::idle_enables,
-                     IDLE_CYCLES, macro_watch::idle_enabler));
-    $display("no macro enabled in %0d idle cycles", IDLE_CYCLES);
+    if (!idle_before) fail("the block is not idle 400 cycles after the last list left");
+    $display("no macro enabled in %0d idle cycles of %0d intervals", idle_cycles, idle_intervals);
   endtask
 
   task automatic finish_pass();
@@ -1067,7 +1258,8 @@ module fife_mf_tb;
     out_stall_percent = 0;
     out_hold_low = 0;
     wait_cycles(400);
-    check_idle_macros();
+    #(cycle_ns * 0.95);
+    check_idle_end();
     if (bench.hashed_total > 0 && chain_writes == 0) fail("no chain write reached the macro models");
     $display("checked %0d output beats of %0d blocks, %0d positions, %0d stream beats, %0d chain writes",
              out_beats, bench.block_count, bench.position_total, accepted_beats, chain_writes);
@@ -1270,6 +1462,158 @@ module fife_mf_tb;
     bench.push_block(bench.gen_length);
   endtask
 
+  // Window ranking
+  // The hits of each contest are read in walk order, so each hit's chain read and its rows can be
+  // found in the logs in turn. A hit waits for its rows from the later of two edges: that of its
+  // chain read plus TOKEN_CYCLES, and the one after its lane took the previous hit's last row. The
+  // first hit is not judged, since tokens of the walker's previous walk may still be ahead of it.
+  // A read of the other walk's row on that bank while a hit waits is a contested read.
+  //
+  // In a contest of the first kind the newer walk must win every contested read. In one of the
+  // second kind the older walk must win from the second edge after the chain read of its lane's
+  // next walk on, and reads before then are not judged. The RTL ranks that lane as draining from
+  // the first such edge, so the second leaves one edge of margin.
+  //
+  // TOKEN_CYCLES covers the test stage, the token register and the queue head. The rank run on the
+  // RTL reads the rows of every hit that meets no contest exactly 4 edges after its chain read.
+  localparam int TOKEN_CYCLES = 4;
+
+  function automatic longint edge_cycle(realtime time_ns);
+    return longint'(time_ns / period_ns + 0.5);
+  endfunction
+
+  // The logs are in time order, so a search starts at the first read from the given edge on
+  function automatic int first_read_from(ref realtime times [$], input longint from);
+    int low = 0;
+    int high = times.size();
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (edge_cycle(times[middle]) < from) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  function automatic longint find_chain_read(int candidate, longint after);
+    for (int index = first_read_from(macro_watch::chain_read_times, after + 1);
+         index < macro_watch::chain_read_times.size(); index++)
+      if (macro_watch::chain_read_banks[index] == candidate % 4
+          && macro_watch::chain_read_words[index] == 11'(candidate >> 3))
+        return edge_cycle(macro_watch::chain_read_times[index]);
+    return -1;
+  endfunction
+
+  function automatic longint find_window_read(int bank, int row, longint from);
+    for (int index = first_read_from(macro_watch::window_read_times, from);
+         index < macro_watch::window_read_times.size(); index++)
+      if (macro_watch::window_read_banks[index] == bank
+          && macro_watch::window_read_addresses[index] == 6'(row >> 3))
+        return edge_cycle(macro_watch::window_read_times[index]);
+    return -1;
+  endfunction
+
+  function automatic void check_contests(int first_beat);
+    longint contested_total [2] = '{0, 0};
+    for (int contest = 0; contest < CONTESTS; contest++) begin
+      int     kind = contest / PAIRS;
+      int     bank = contest % PAIRS;
+      int     counts [2] = bench.contest_hit_counts[kind];
+      longint last_chain = -1;
+      longint drains = -1;
+      longint waits [2][CONTEST_HITS_MAX];
+      longint reads [2][CONTEST_HITS_MAX][2];
+      longint contested = 0;
+
+      // Chain reads and row reads of every hit
+      for (int side = 0; side < 2; side++) begin
+        int     position = bench.contest_positions[contest][side];
+        longint chain = take_cycles[first_beat + (position + 31) / 16];
+        longint served = -1;
+        for (int hit = 0; hit < counts[side]; hit++) begin
+          int candidate = bench.contest_hits[contest][side][hit];
+          chain = find_chain_read(candidate, chain);
+          if (chain < 0) begin
+            fail($sformatf("window ranking: no chain read of hit %0d of the walk of %0d", candidate, position));
+            return;
+          end
+          waits[side][hit] = (hit > 0 && served + 1 > chain + TOKEN_CYCLES) ? served + 1 : chain + TOKEN_CYCLES;
+          for (int half = 0; half < 2; half++) begin
+            reads[side][hit][half] = find_window_read(bank + half, (candidate >> 5) + half, waits[side][hit]);
+            if (reads[side][hit][half] < 0) begin
+              fail($sformatf("window ranking: row %0d of hit %0d of the walk of %0d was not read",
+                             (candidate >> 5) + half, candidate, position));
+              return;
+            end
+          end
+          served = (reads[side][hit][0] > reads[side][hit][1]) ? reads[side][hit][0] : reads[side][hit][1];
+        end
+        if (side == 0) last_chain = chain;
+      end
+
+      // Start of the older lane's next walk, which follows the older walk's last chain read
+      if (kind) begin
+        drains = find_chain_read(bench.contest_next_candidates[contest], last_chain);
+        if (drains < 0) begin
+          fail($sformatf("window ranking: no chain read of the walk of %0d", bench.contest_positions[contest][2]));
+          return;
+        end
+        drains += 2;
+      end
+
+      // Reads of one walk while a hit of the other waits on the same bank
+      for (int side = 0; side < 2; side++) begin
+        for (int hit = 1; hit < counts[side]; hit++) begin
+          for (int half = 0; half < 2; half++) begin
+            for (int other = 0; other < counts[1 - side]; other++) begin
+              longint read = reads[1 - side][other][half];
+              int     won = (bench.contest_hits[contest][1 - side][other] >> 5) + half;
+              int     waited = (bench.contest_hits[contest][side][hit] >> 5) + half;
+              if (read < waits[side][hit] || read >= reads[side][hit][half]) continue;
+              if (kind && read < drains) continue;
+              contested++;
+              if (kind == 0 && side == 1)
+                fail($sformatf("window ranking: bank %0d read row %0d of the walk of %0d at cycle %0d %s %0d",
+                               bank + half, won, bench.contest_positions[contest][0], read,
+                               "while the newer walk waited for row", waited));
+              if (kind == 1 && side == 0)
+                fail($sformatf("window ranking: bank %0d read row %0d of the walk of %0d at cycle %0d %s %0d",
+                               bank + half, won, bench.contest_positions[contest][1], read,
+                               "while the draining walk waited for row", waited));
+            end
+          end
+        end
+      end
+      if (contested == 0)
+        fail($sformatf("window ranking: the contest of the walks of %0d and %0d had no judged read",
+                       bench.contest_positions[contest][0], bench.contest_positions[contest][1]));
+      contested_total[kind] += contested;
+    end
+    $display("window ranking: %0d contested reads won by the newer walk and %0d by the draining one in %0d contests",
+             contested_total[0], contested_total[1], CONTESTS);
+  endfunction
+
+  task automatic run_rank();
+    int length = BLOCK_MAX;
+    int first_beat;
+
+    // The contest block must be the first after reset
+    if (!bench.plant_contests(length)) fail("no contest block was found without stray grams");
+    macro_watch::read_log = 1;
+    bench.push_config(64, 4, 33, 14);
+    first_beat = bench.drive_q.size();
+    bench.push_block(length);
+    wait_drained();
+    macro_watch::read_log = 0;
+    check_contests(first_beat);
+
+    // A packet while idle, then a short block at its settings
+    wait_cycles(300);
+    bench.push_config(16, 5, 20, 12);
+    wait_cycles(300);
+    bench.gen_repeats(200, 8, 30, 150, 20);
+    bench.push_block(bench.gen_length);
+  endtask
+
   task automatic run_config();
     int depths [6] = '{1, 64, 0, 100, 32, 7};
     int mins [6] = '{4, 5, 6, 2, 7, 5};
@@ -1324,9 +1668,12 @@ module fife_mf_tb;
     end
     wait_drained();
 
-    // A packet after an empty block, then changes under stalls
+    // A packet after an empty block, both while idle, then changes under stalls
+    wait_cycles(300);
     bench.push_beat('0, 16'h0000, 0, 1);
+    wait_cycles(300);
     bench.push_config(64, 4, 33, 14);
+    wait_cycles(300);
     bench.in_gap_percent = 20;
     bench.in_gap_max = 3;
     out_stall_percent = 30;
@@ -1377,6 +1724,13 @@ module fife_mf_tb;
       fail("the first beat after reset was not taken when s_axis_tready first rose");
     $display("s_axis_tready rose %0d cycles after reset", first_ready_cycle - release_cycle);
     wait_drained();
+
+    // Reset while idle, and idle again after the sweep
+    wait_cycles(300);
+    reset_fall(0.5);
+    wait_cycles(4);
+    reset_rise(0.5);
+    wait_cycles(400);
 
     // Output backed up at reset
     bench.gen_repeats(2000, 8, 30, 1000, 40);
@@ -1621,6 +1975,7 @@ module fife_mf_tb;
       "stalls":   run_stalls();
       "turnover": run_turnover();
       "drain":    run_drain();
+      "rank":     run_rank();
       "config":   run_config();
       "reset":    run_reset();
       "edges":    run_edges();
