@@ -18,7 +18,7 @@ stage_extra_floorplan    := $(SYNTH_NETLIST)
 stage_extra_global_place := $(LAYOUT_SDC)
 stage_extra_place        := $(LAYOUT_SDC)
 stage_extra_cts          := $(LAYOUT_SDC)
-stage_extra_route        := $(LAYOUT_SDC)
+stage_extra_route        := $(LAYOUT_SDC) flow/landings.tcl flow/landing_wires.tcl
 stage_extra_final        := $(LAYOUT_SDC)
 stage_extra_route_eco    := $(LAYOUT_DIR)/route/route_eco.txt
 

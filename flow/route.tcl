@@ -45,8 +45,17 @@ write_db $out/global_route.odb
 # nothing. It runs anyway, to catch a LEF that gains them.
 check_antennas -report_file $out/antenna_global.rpt
 
-# Detailed route
+# Detailed route, with the spares' landings drawn first and joined after
+source [file dirname [info script]]/landings.tcl
 detailed_route -output_drc $out/drc.rpt -verbose 1
+landings_join
+detailed_route -check_only -output_drc $out/drc_landings.rpt
+set report [open $out/drc_landings.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
+if {$markers > 0} {
+    error "landings: $markers router violations once the landings are joined"
+}
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/$design.odb
