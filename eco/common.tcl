@@ -9,6 +9,7 @@ set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) ne "0"}]
 
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set out $::env(ECO_OUT)
 
@@ -54,7 +55,7 @@ proc centre {inst} {
 
 # Free spares
 # A spare gate is free while every input sits on its cluster's tie net and
-# its output is open. A spare flop stays on its scan chain, so for it only D
+# its output drives nothing but its own landing. A spare flop stays on its scan chain, so for it only D
 # must be tied.
 proc take_spare {master x y} {
     set best NULL
@@ -76,7 +77,8 @@ proc take_spare {master x y} {
         }
         foreach iterm $checked {
             set net [$iterm getNet]
-            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            if {[$iterm isOutputSignal] && $net ne "NULL"
+                && ([$net getName] ne "[$inst getName]_[[$iterm getMTerm] getName]" || [llength [$net getITerms]] != 1)} {
                 set free 0
             } elseif {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tie* [$net getName]])} {
                 set free 0
@@ -101,26 +103,26 @@ proc take_spare {master x y} {
 }
 set used [dict create]
 set touched [dict create]
-set left [dict create]
-set joined [dict create]
 
-# Base wires
-# The wire of every net that an edit touches is read before the edit, since
-# the incremental global route takes parts of it off.
-proc keep_wire {net} {
+# Base vias
+# The VIA12s on every pin of a net that an edit touches are read before the
+# edit, since a pin that changes nets takes its via along.
+proc keep_vias {net} {
     set name [$net getName]
-    if {[dict exists $::base_wires $name]} {
+    if {[dict exists $::read_nets $name]} {
         return
     }
-    if {[$net getWire] eq "NULL"} {
-        dict set ::base_wires $name {none {}}
-    } elseif {[catch {wire_paths [$net getWire]} paths]} {
-        dict set ::base_wires $name [list refused $paths]
-    } else {
-        dict set ::base_wires $name [list paths $paths]
+    dict set ::read_nets $name 1
+    if {[catch {pin_vias $net} vias]} {
+        puts "eco: the vias of $name cannot be read: $vias"
+        return
+    }
+    foreach via $vias {
+        dict lappend ::pin_vias [lindex $via 0] [lrange $via 1 end]
     }
 }
-set base_wires [dict create]
+set read_nets [dict create]
+set pin_vias [dict create]
 
 # Pin onto another net
 # dont_touch on the spare and on the nets is lifted for the edit alone.
@@ -128,7 +130,7 @@ proc move_pin {iterm net} {
     set old [$iterm getNet]
     foreach side [list $old $net] {
         if {$side ne "NULL"} {
-            keep_wire $side
+            keep_vias $side
         }
     }
     set inst [$iterm getInst]
@@ -136,7 +138,6 @@ proc move_pin {iterm net} {
     $inst setDoNotTouch 0
     if {$old ne "NULL"} {
         dict set ::touched [$old getName] $old
-        dict lappend ::left [$old getName] $iterm
         set old_held [$old isDoNotTouch]
         $old setDoNotTouch 0
         $iterm disconnect
@@ -148,7 +149,6 @@ proc move_pin {iterm net} {
     $net setDoNotTouch $net_held
     $inst setDoNotTouch $held
     dict set ::touched [$net getName] $net
-    dict lappend ::joined [$net getName] $iterm
 }
 
 # Spare count, then routing or the trial's timing
@@ -215,61 +215,134 @@ proc finish_change {} {
         return
     }
 
+    # Landing ports
+    # A changed net is routed anew from M2 up. Each of its pins that holds a
+    # base VIA12 leaves the net for the route, and a port on the via's M2
+    # stands in for it, so that the router never lands on M1. Afterwards the
+    # pins go back and the vias are drawn where they were. A spare's own
+    # output net that lost its pin goes.
+    set ports {}
+    set index 0
+    dict for {name net} $touched {
+        if {[llength [$net getITerms]] == 0} {
+            puts "eco: remove $name, which has no pins left"
+            dict unset touched $name
+            $net setDoNotTouch 0
+            odb::dbNet_destroy $net
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            if {![dict exists $::pin_vias $iterm]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set inst_held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $inst setDoNotTouch $inst_held
+            foreach via [dict get $::pin_vias $iterm] {
+                lassign $via x y patch
+                set box $patch
+                set port [odb::dbBTerm_create $net "eco_landing_[incr index]"]
+                $port setIoType INPUT
+                set pin [odb::dbBPin_create $port]
+                odb::dbBox_create $pin [$::tech findLayer M2] {*}$box
+                $pin setPlacementStatus FIRM
+                lappend ports [list $port $iterm $net $x $y $patch $box]
+            }
+        }
+        $net setDoNotTouch $held
+    }
+    puts "eco: [llength $ports] landing ports on [dict size $touched] nets"
     global_route -end_incremental
 
-    # Base wires back, less the branches to pins that left
-    # A net that only gains pins keeps its whole wire. Where a pin changes
-    # nets, the via on it goes over to the new net if it touches nothing that
-    # the old net keeps, so that the new net lands where the base did.
-    set wires [dict create]
-    set pieces [dict create]
-    dict for {name net} $touched {
-        lassign [dict get $::base_wires $name] kind paths
-        if {$kind eq "none"} {
-            puts "eco: route $name"
-            continue
-        }
-        if {$kind eq "refused"} {
-            puts "eco: route $name anew, since its wire cannot be read: $paths"
-            continue
-        }
-        if {![dict exists $::left $name]} {
-            puts "eco: keep the wire of $name, which gains [llength [dict get $::joined $name]] pins"
-            dict set wires $name $paths
-            continue
-        }
-        if {[catch {cut_branches $net $paths [dict get $::left $name]} result]} {
-            puts "eco: route $name anew, since its wire cannot be cut: $result"
-            continue
-        }
-        lassign $result kept moved count
-        puts "eco: cut $count paths from $name, which loses [llength [dict get $::left $name]] pins"
-        dict set wires $name $kept
-        dict for {iterm piece} $moved {
-            set new [$iterm getNet]
-            if {$new ne "NULL" && [llength $piece] > 0} {
-                puts "eco: [llength $piece] paths of $name go over to [$new getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                dict lappend pieces [$new getName] {*}$piece
-            }
-        }
-    }
-    dict for {name net} $touched {
-        if {![dict exists $wires $name] && ![dict exists $pieces $name]} {
-            if {[$net getWire] ne "NULL"} {
+    # Only the changed nets are routed
+    # The router may move a routed wire to make way even on a dont_touch net,
+    # but not a fixed one, so every other net's wire is fixed for the route
+    # and set back to routed after it.
+    set held_nets {}
+    set fixed 0
+    foreach net [$block getNets] {
+        if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+            if {[$net getWire] ne "NULL" && ![catch {wire_paths [$net getWire]} paths]} {
+                set paths [lmap path $paths {lset path 0 2 FIXED}]
                 odb::dbWire_destroy [$net getWire]
+                write_paths $net $paths
+                incr fixed
             }
-            continue
+            if {![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend held_nets $net
+            }
         }
-        set paths {}
-        if {[dict exists $wires $name]} {
-            set paths [dict get $wires $name]
-        }
-        if {[dict exists $pieces $name]} {
-            lappend paths {*}[dict get $pieces $name]
-        }
-        write_paths $net $paths
     }
+    puts "eco: $fixed wires fixed"
+
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/drc.rpt -verbose 1
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+
+
+    # Pins and vias back
+    set landings [dict create]
+    foreach entry $ports {
+        lassign $entry port iterm net x y patch box
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        odb::dbBTerm_destroy $port
+        if {[$iterm getNet] eq "NULL"} {
+            set inst [$iterm getInst]
+            set inst_held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm connect $net
+            $inst setDoNotTouch $inst_held
+        }
+        $net setDoNotTouch $held
+        dict lappend landings [$net getName] [list $x $y $patch $box]
+    }
+    dict for {name list} $landings {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL"} {
+            error "eco: $name was not routed"
+        }
+        join_landings $net $list FIXED
+    }
+
+    # The vias back can leave a line end that the router did not see, where
+    # its wire reached a port from another side than the base's. A second
+    # route mends the changed nets around the fixed vias.
+    detailed_route -check_only -output_drc $out/drc_landings.rpt
+    set report [open $out/drc_landings.rpt]
+    set markers [regexp -all -line {^violation type} [read $report]]
+    close $report
+    puts "eco: $markers router violations with the vias back"
+    if {$markers > 0} {
+        detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/drc_mended.rpt -verbose 1
+        detailed_route -check_only -output_drc $out/drc_landings.rpt
+        set report [open $out/drc_landings.rpt]
+        set markers [regexp -all -line {^violation type} [read $report]]
+        close $report
+        puts "eco: $markers router violations after the second route"
+    }
+
+    # Every wire back to routed
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && ![catch {wire_paths [$net getWire]} paths]} {
+            set paths [lmap path $paths {lset path 0 2 ROUTED}]
+            odb::dbWire_destroy [$net getWire]
+            write_paths $net $paths
+        }
+    }
+    if {$markers > 0} {
+        write_def $out/failed.def
+        error "eco: the change leaves $markers router violations, see failed.def"
+    }
 
     write_db $out/$design.odb
     write_def $out/$design.def

@@ -6,7 +6,7 @@ ECO_BASE_DB    := $(call stage_db,final)
 # One change
 # $(1) folder under ECO_LAYOUT_DIR, $(2) change script, $(3) database it starts from
 define eco_change
-$(ECO_LAYOUT_DIR)/$(1)/$(TOP).odb: $(3) eco/$(2).tcl eco/common.tcl eco/wires.tcl $(LAYOUT_COMMON)
+$(ECO_LAYOUT_DIR)/$(1)/$(TOP).odb: $(3) eco/$(2).tcl eco/common.tcl eco/wires.tcl flow/landing_wires.tcl $(LAYOUT_COMMON)
 	@echo "stepping B: $(1)"
 	@rm -rf $(ECO_LAYOUT_DIR)/$(1)
 	@mkdir -p $(ECO_LAYOUT_DIR)/$(1)
@@ -58,7 +58,7 @@ ECO_TRIAL_DB     := $(call stage_db,cts)
 ECO_TRIAL_MARGIN ?= 30
 
 define eco_trial
-$(ECO_LAYOUT_DIR)/trial/$(1)/trial.log: $(ECO_TRIAL_DB) eco/$(1).tcl eco/common.tcl eco/wires.tcl $(LAYOUT_COMMON) constraints/fife_mf_func.sdc
+$(ECO_LAYOUT_DIR)/trial/$(1)/trial.log: $(ECO_TRIAL_DB) eco/$(1).tcl eco/common.tcl eco/wires.tcl flow/landing_wires.tcl $(LAYOUT_COMMON) constraints/fife_mf_func.sdc
 	@echo "stepping B trial: $(1)"
 	@rm -rf $(ECO_LAYOUT_DIR)/trial/$(1)
 	@mkdir -p $(ECO_LAYOUT_DIR)/trial/$(1)
