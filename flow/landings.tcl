@@ -58,11 +58,86 @@ proc pin_sites {iterm} {
             set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
             foreach y [tracks_between [expr {[$rect yMin] + $::enclosure_half_y}] \
                            [expr {[$rect yMax] - $::enclosure_half_y}]] {
-                lappend sites [list $x $y]
+                if {[site_clear $x $y]} {
+                    lappend sites [list $x $y]
+                }
             }
         }
     }
     return $sites
+}
+
+# M2 of other cells
+# Some cells bring pins up to M2 (the scan flops). A site whose patch would
+# come within the end-to-end space of such a shape along its track is not
+# taken. Shapes are kept in 2 um buckets.
+set keep_out_x [expr {$landing_half_length + 31}]
+set keep_out_y [expr {$landing_half_width + 12}]
+set m2_masters [dict create]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set rects {}
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] eq $m2} {
+                        lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+        foreach box [$master getObstructions] {
+            if {[$box getTechLayer] eq $m2} {
+                lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[llength $rects] > 0} {
+            dict set m2_masters [$master getName] $rects
+        }
+    }
+}
+set m2_shapes [dict create]
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $m2_masters $name]} {
+        continue
+    }
+    set transform [$inst getTransform]
+    foreach box [dict get $m2_masters $name] {
+        set rect [odb::Rect]
+        $rect init {*}$box
+        $transform apply $rect
+        set shape [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        for {set bx [expr {[$rect xMin] / 2000}]} {$bx <= [$rect xMax] / 2000} {incr bx} {
+            for {set by [expr {[$rect yMin] / 2000}]} {$by <= [$rect yMax] / 2000} {incr by} {
+                dict lappend m2_shapes "$bx,$by" $shape
+            }
+        }
+    }
+}
+proc site_clear {x y} {
+    set x1 [expr {$x - $::keep_out_x}]
+    set x2 [expr {$x + $::keep_out_x}]
+    set y1 [expr {$y - $::keep_out_y}]
+    set y2 [expr {$y + $::keep_out_y}]
+    set keys {}
+    foreach bx [lsort -unique [list [expr {$x1 / 2000}] [expr {$x2 / 2000}]]] {
+        foreach by [lsort -unique [list [expr {$y1 / 2000}] [expr {$y2 / 2000}]]] {
+            lappend keys "$bx,$by"
+        }
+    }
+    foreach key $keys {
+        if {![dict exists $::m2_shapes $key]} {
+            continue
+        }
+        foreach shape [dict get $::m2_shapes $key] {
+            lassign $shape sx1 sy1 sx2 sy2
+            if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+                return 0
+            }
+        }
+    }
+    return 1
 }
 
 # Pins to land
@@ -107,48 +182,74 @@ foreach inst [$block getInsts] {
 }
 
 # Stagger
-# Pins are taken west to east in each cluster, and each takes the first site
-# that keeps its distance from the landings already placed. A pin without
-# such a site takes the one farthest from them and is counted.
+# Pins are taken west to east in each cluster, and each takes a site that
+# keeps its distance from the landings before it, going back to an earlier
+# pin's next site where none is left. A cluster that the search cannot
+# settle within its budget takes, pin by pin, the site farthest from the
+# landings before it, and every pin left too close is counted.
+proc clearance {site placed} {
+    lassign $site x y
+    set tracks 1000000
+    foreach other $placed {
+        lassign $other ox oy
+        if {abs($x - $ox) < $::stagger_reach} {
+            set tracks [expr {min($tracks, abs($y - $oy) / $::m2_pitch)}]
+        }
+    }
+    return $tracks
+}
+
+proc stagger {list index placed} {
+    if {$index == [llength $list]} {
+        return $placed
+    }
+    if {[incr ::stagger_steps] > 200000} {
+        return -code error "budget"
+    }
+    foreach site [lindex $list $index 1] {
+        if {[clearance $site $placed] >= $::stagger_tracks} {
+            set found [stagger $list [expr {$index + 1}] [concat $placed [list $site]]]
+            if {[llength $found] > 0} {
+                return $found
+            }
+        }
+    }
+    return {}
+}
+
 set landings {}
 set crowded 0
 dict for {cluster list} $requests {
-    set placed {}
     set list [lsort -integer -index {1 0 0} $list]
-    foreach request $list {
-        lassign $request iterm sites
-        set best {}
-        set best_clearance -1
-        foreach site $sites {
-            lassign $site x y
-            set clearance 1000000
-            foreach other $placed {
-                lassign $other ox oy
-                if {abs($x - $ox) < $stagger_reach} {
-                    set clearance [expr {min($clearance, abs($y - $oy) / $m2_pitch)}]
+    set stagger_steps 0
+    if {[catch {stagger $list 0 {}} placed] || [llength $placed] == 0} {
+        set placed {}
+        foreach request $list {
+            set best {}
+            set best_clearance -1
+            foreach site [lindex $request 1] {
+                set tracks [clearance $site $placed]
+                if {$tracks > $best_clearance} {
+                    set best $site
+                    set best_clearance $tracks
                 }
             }
-            if {$clearance >= $stagger_tracks} {
-                set best $site
-                set best_clearance $clearance
-                break
-            }
-            if {$clearance > $best_clearance} {
-                set best $site
-                set best_clearance $clearance
-            }
+            lappend placed $best
         }
-        if {$best_clearance < $stagger_tracks} {
+    }
+    foreach request $list site $placed {
+        set iterm [lindex $request 0]
+        set tracks [clearance $site [lsearch -all -inline -exact -not $placed $site]]
+        if {$tracks < $stagger_tracks} {
             incr crowded
-            puts "landings: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] only $best_clearance tracks from a neighbour"
+            puts "landings: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] only $tracks tracks from a neighbour"
         }
-        lappend placed $best
-        lappend landings [list $iterm {*}$best]
+        lappend landings [list $iterm {*}$site]
     }
 }
 
 proc draw_landing {encoder x y} {
-    $encoder newPath $::m1 ROUTED
+    $encoder newPath $::m1 FIXED
     $encoder addPoint $x $y
     $encoder addTechVia $::via12
     $encoder addRect -$::landing_half_length -$::landing_half_width $::landing_half_length $::landing_half_width
@@ -156,7 +257,8 @@ proc draw_landing {encoder x y} {
 
 # Outputs
 # Each output gets a net of its own, named after the pin, and its landing as
-# the wire. The router leaves a net of one pin alone.
+# the wire. Landings are fixed wire, since the router takes a routed wire of
+# a net with one pin away where it is in the way.
 set outputs 0
 set inputs {}
 foreach landing $landings {
@@ -231,7 +333,7 @@ proc landings_join {} {
         if {[$net getWire] eq "NULL"} {
             error "landings: $name was not routed"
         }
-        join_landings $net [dict get $landings $name]
+        join_landings $net [dict get $landings $name] FIXED
         $net setDoNotTouch 1
     }
     puts "landings: [llength $::landing_ports] inputs back on [dict size $nets] tie nets"
