@@ -12,6 +12,16 @@ route-check: $(ROUTE_DEF) checks/route_layers.py
 
 .PHONY: route-check
 
+# Spare landings
+# Every free pin of a spare holds one VIA12 of its own net with its M2 patch,
+# and landings within 100 nm of each other stand two M2 tracks apart.
+LANDING_DEF ?= $(FINAL_DEF)
+
+landing-check: $(LANDING_DEF) checks/landing_check.py
+	python3 checks/landing_check.py $(LANDING_DEF) --lef $(KIT_LEFS)
+
+.PHONY: landing-check
+
 # Hand-off read-back
 # The abstract against the DEF, the abstract and each corner's timing model
 # linked in a small parent, two registers placed in the notch and routed to
