@@ -97,15 +97,18 @@ signoff-validate:
 # The command judges the final layout, and the project's own checks cover
 # what it doesn't measure. Each runs even when one before it fails.
 SIGNOFF_JOBS ?= 8
-# For a release: SIGNOFF_FLAGS="--release --record"
+# SIGNOFF_FLAGS=--record writes the figures, --release applies the release bars
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   := layout-check clock-check route-check eco-trial handoff-check \
+OWN_CHECKS   := layout-check landing-check clock-check route-check eco-trial handoff-check \
     $(if $(wildcard tools/checks.mk),reset-check scan-check)
+ECO_OWN_CHECKS := eco-check-nets eco-layout-check eco-frozen eco-handoff-check
 
-signoff: $(FINAL_GDS)
+# Both revisions: the base, then stepping B on it
+signoff: $(FINAL_GDS) eco-signoff-inputs
 	@failed=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || failed=1; \
-	for check in $(OWN_CHECKS); do \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_b || failed=1; \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 	        || { echo "$$check FAILED"; failed=1; }; \
 	done; \

@@ -100,4 +100,18 @@ eco-signoff-inputs: $(ECO_SIGNOFF_INPUTS)
 eco-signoff: $(ECO_SIGNOFF_INPUTS)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_b
 
-.PHONY: eco-trial eco-layout eco-layout-check eco-signoff-inputs eco-signoff
+# The frozen check on each change's own layout
+ECO_FROZEN_LAYOUTS ?= oldest_grant far_candidate
+
+eco-frozen: $(ECO_SIGNOFF_INPUTS)
+	@failed=0; \
+	for layout in $(ECO_FROZEN_LAYOUTS); do \
+	    $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D layout=$$layout --only frozen -j $(SIGNOFF_JOBS) \
+	        --out $(SIGNOFF_OUT)/frozen_$$layout > $(ECO_LAYOUT_DIR)/frozen_$$layout.log 2>&1 \
+	        && grep -q '^PASS  frozen' $(ECO_LAYOUT_DIR)/frozen_$$layout.log \
+	        || { tail -n 5 $(ECO_LAYOUT_DIR)/frozen_$$layout.log; failed=1; }; \
+	    grep -E '^(PASS|FAIL|OPEN) +frozen' $(ECO_LAYOUT_DIR)/frozen_$$layout.log || failed=1; \
+	done; \
+	exit $$failed
+
+.PHONY: eco-trial eco-layout eco-layout-check eco-signoff-inputs eco-signoff eco-frozen

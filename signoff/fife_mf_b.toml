@@ -3,11 +3,14 @@ design = "build/fife_mf_b/design.json"
 
 # Stepping B
 # The patched RTL synthesized, and the layout with both changes made on the
-# routed base
+# routed base. make eco-frozen names each change's own layout as well.
+[vars]
+layout = "both"
+
 [files]
 synth = "build/fife_mf_b/synth/fife_mf.v"
-def = "build/fife_mf_b/both/fife_mf.def"
-gds = "build/fife_mf_b/both/fife_mf.gds"
+def = "build/fife_mf_b/$layout/fife_mf.def"
+gds = "build/fife_mf_b/$layout/fife_mf.gds"
 
 # Metal-only change
 # Logic and netlist are left out, since both changes rewire spare cells.
