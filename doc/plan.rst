@@ -906,6 +906,23 @@ spares' nets are routed on M2 and above, so that an ECO can cut them without
 touching M1. The spare scan
 flops are stitched into the chains.
 
+Every free pin of a spare gate is landed in the base: a VIA12 on the pin and a
+42 nm M2 patch around it, which meets M2's minimum area. An input's landing is on
+its cluster's tie net and an output's on a net of its own, named after the pin
+(``spare_012_1_4_Y``). A change then takes the landing over with the pin, and its
+new wire starts from the patch, so no via on M1 is added, moved or removed. Two
+landings less than 100 nm apart along the row stand at least two M2 tracks
+(72 nm) apart, so that any two of them can carry different nets without meeting
+M2's end-of-line rule. A NOR4's four inputs, 54 nm apart, take two tracks in
+turn.
+
+The landings cost M2 over the clusters. A landing holds about 0.1 um of one
+track, its patch and the end-of-line space at both ends, and a cluster of 94
+landed pins holds about 9.4 um of the roughly 70 um of M2 track (six tracks over
+a 12 um row) above its gates, some 13%. The router's tie nets take another few
+tracks there. The landing check counts the landings on the final base and checks
+the stagger.
+
 .. list-table:: One cluster (kit areas)
    :header-rows: 1
    :widths: 60 20 20

@@ -158,75 +158,43 @@ nets, the 22 match-output nets and ``cfg_load`` from repair, and the net check r
 netlist as well as on the synthesized one. The runs in ``runs/`` give the cells that
 each layout used.
 
-Keeping the base wires
-----------------------
+Landings and routing
+--------------------
 
-The incremental global route strips the detailed wire of every net whose pins
-change, and the router would then land new VIA12s on pins whose base landing
-could have stayed. ``common.tcl`` therefore reads the wire of each net before
-its first edit and writes it back after the global route, and ``wires.tcl``
-decodes and encodes the wires. The router writes every segment, via and patch
-as a path of its own, so a wire can be cut path by path. The rules are:
+The base lands every free pin of a spare (see the plan, section Spares and
+stepping B): each has a VIA12 and an M2 patch, on the cluster's tie net for an
+input and on a net of its own for an output. A change keeps every VIA12 of the
+base, and with it M1 and V0, in three steps that ``common.tcl`` takes after the
+netlist edits:
 
-- A net that only gains pins gets its whole base wire back, and the router
-  adds the new branch to it. No wire of such a net moved in stepping B.
-- A net that loses pins (a spare cluster's tie net, a ``rotate_order`` net,
-  ``skip_first``) loses the via on each pin that left and then every shape
-  that this leaves dangling, back to where the branch met the rest of the
-  wire. A patch hangs on the point it was drawn from. The cut is refused
-  when it would split the net, and the net is then routed anew.
-- The removed via on a pin that changes nets goes over to the new net when it
-  touches nothing that the old net keeps. The piece grows along its own
-  branch only where it touches no other branch, so no two nets can short.
-- A wire with junctions or a non-default rule is not cut but routed anew.
-  The router writes neither on these nets.
+- Before its first edit, each net that an edit touches is read for the VIA12s
+  on its pins (``wires.tcl``), with the net's M2 beside each via: a spare's
+  landing patch, or for a router via the M2 on its track within two M3 pitches,
+  short of the net's other vias.
+- Every changed net loses its wire. Each of its pins that holds a base via
+  leaves the net for the route, and a port on the via's M2 stands in for it, so
+  the router reaches the pin from M2 up and never lands on M1. A spare's own
+  output net that has lost its pin is removed.
+- Only the changed nets are routed. Every other wire is made fixed for the route,
+  since the router moves a routed wire to make way even on a dont_touch net. The
+  pins then go back, and the vias are drawn where they were and joined to the new
+  wire at path points (``flow/landing_wires.tcl``), which the router's own wire
+  check needs. A second route mends any line end that the joined vias leave, and
+  the change stops on any router marker that is left.
 
-Some landings cannot be kept. A tie via in the middle of the tie net's M2 run
-stays covered by that run, which the other tie pins still need, so the new net
-lands beside it. Where four adjacent pins of one spare (a NOR4, say) take four
-different nets, their vias, 54 nm apart, are too close for the end-of-line rule
-of M2, and the router moves some of them. The router also moved two VIA12s of
-untouched nets next to the change (``_00406_`` and ``_15213_``) while clearing
-its first violations.
+A tie net that loses a pin is routed again in full, between its remaining
+landings. In the base the router runs a tie net along an M2 track through several
+landings, so a landing does not end a branch of its own, and a cut of one branch
+would not free it. Routing the tie net again from its landings needs no such
+branch.
 
-=========================================  ======  ======
-Stepping B on the r08 base                 Before  After
-=========================================  ======  ======
-M1 changes in the frozen check             91      65
-of these, new nets from spare outputs      30      30
-nets rerouted, as the check counts them    105     103
-router violations, far rule's first pass   5       11
-router violations at the end               0       0
-=========================================  ======  ======
-
-Detailed routing takes about 3 s for each change, and a change script about
-15 s. The before counts are from the layout made by the earlier scripts, which
-destroyed every touched wire, and the after counts from ``make eco-layout``
-with these. On the r09 base, whose routing differs from r08's only on one clock
-buffer and two slew fixes, the frozen check counts 65 again. The 30 output nets of the spares have no base via to keep, so 30
-is the floor of the count with this mapping.
-
-Nets the base must keep
------------------------
-
-Registers keep their names through synthesis, but the combinational nets below exist
-in the netlist only under a ``keep`` attribute. ``check_nets.py`` reads a flat
-gate-level netlist and fails unless every one of them is present, has one driver,
-and, for ``skip_first``, has loads. For each priority net it also requires the
-inverter described above.
-
-========================================================  ========  ========
-Name                                                      Kind      Change
-========================================================  ========  ========
-``u_age_matrix.order[0..5]``                              register  grant
-``gen_chain[0..3].u_chain_arbiter.rotate_order[0..5]``    register  grant
-``gen_chain[0..3].u_chain_arbiter.grant_priority[0..5]``  net       grant
-``u_insert.intake_data[32]``                              register  far rule
-``cfg_load``, ``rst``                                     net       far rule
-``u_backend.u_match_output.first_length[0..5]``           net       far rule
-``u_backend.u_match_output.first_distance[0..13]``        net       far rule
-``u_backend.u_match_output.first_listed``                 net       far rule
-``u_backend.u_match_output.skip_first``                   net, cut  far rule
-========================================================  ========  ========
-
-The separator may be ``.`` or ``/``, and escaped names are read as written.
+==============================================  ======  ======
+M1 changes in stepping B's frozen check         r09     r10
+==============================================  ======  ======
+new landings on spare outputs                   30      0
+tie vias under a tie net's run, and landings    33      0
+moved apart on adjacent pins of one spare
+VIA12s of untouched nets moved (``_00406_``,    2       0
+``_15213_``)
+total                                           65      0
+==============================================  ======  ======
