@@ -14,11 +14,19 @@ route-check: $(ROUTE_DEF) checks/route_layers.py
 
 # Spare landings
 # Every free pin of a spare holds one VIA12 of its own net with its M2 patch,
-# and landings within 100 nm of each other stand two M2 tracks apart.
+# and landings within 100 nm of each other stand two M2 tracks apart. Then
+# every tied landing goes on a net of its own in a copy of the database, and
+# the router's checker must find nothing between them.
 LANDING_DEF ?= $(FINAL_DEF)
+LANDING_DB  ?= $(call stage_db,final)
 
-landing-check: $(LANDING_DEF) checks/landing_check.py
+landing-check: $(LANDING_DEF) $(LANDING_DB) checks/landing_check.py checks/landing_legal.tcl flow/landing_wires.tcl
 	python3 checks/landing_check.py $(LANDING_DEF) --lef $(KIT_LEFS)
+	@LANDING_DB=$(LANDING_DB) LANDING_OUT=$(FINAL_DIR)/landing_legal.rpt \
+	    $(PNR) checks/landing_legal.tcl > $(FINAL_DIR)/landing_legal.log 2>&1 \
+	    || { grep -E '^landing legality|Error' $(FINAL_DIR)/landing_legal.log; exit 1; }
+	@grep -E '^landing legality' $(FINAL_DIR)/landing_legal.log
+	@grep -q '^landing legality: PASS' $(FINAL_DIR)/landing_legal.log
 
 .PHONY: landing-check
 
