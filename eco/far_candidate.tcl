@@ -107,11 +107,23 @@ if {$skip_driver eq "NULL"} {
     error "skip_first has no driver"
 }
 lassign [centre [$skip_driver getInst]] x y
+# A weak gate (NOR4xp25) taken more than 10 um from the place drives its
+# long wire through a spare BUFx2 beside it. Unbuffered, one such NOR4 12.6 um
+# from the NAND3 that it feeds reached 355 ps of slew at the slow corner.
 proc gate {master inputs} {
     set spare [take_spare $master $::x $::y]
     set net [odb::dbNet_create $::block eco_far_[$spare getName]]
     foreach {pin source} $inputs {
         move_pin [$spare findITerm $pin] $source
+    }
+    lassign [centre $spare] sx sy
+    if {[string match *xp25_* $master] && hypot($sx - $::x, $sy - $::y) > 10.0 * $::dbu} {
+        set near [odb::dbNet_create $::block eco_far_[$spare getName]_near]
+        move_pin [$spare findITerm Y] $near
+        set buffer [take_spare BUFx2_ASAP7_75t_R $sx $sy]
+        move_pin [$buffer findITerm A] $near
+        move_pin [$buffer findITerm Y] $net
+        return $net
     }
     move_pin [$spare findITerm Y] $net
     return $net
