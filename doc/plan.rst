@@ -980,7 +980,8 @@ and V0, stays as in the base.
    NAND3 and an AO22 for the distance test ``d[13] | (d[12] & |d[11:0])``, six
    for the length-of-4 detect, and the AO22 join) make the output skip a list's
    first entry also when it has length 4 and distance above 4,096. With the
-   repeaters that is 25 cells, against the 30 allowed. The term starts from the output's list stage, whose
+   repeaters, and a buffer behind a NOR4 that is taken far from the output, that is
+   26 cells, against the 30 allowed. The term starts from the output's list stage, whose
    flops the base's own minimum-match skip reads. Settings change only when the
    pipeline is empty, so one flop is enough.
 

@@ -105,12 +105,11 @@ NAND2x1                      1
 NOR2x1                       2
 AO22x1                       3
 INVx1                        3
-BUFx2                        9
-total      6                 25
+BUFx2                        10
+total      6                 26
 =========  ================  ==========
 
-The counts are those of the trial on the placed base (r08). The far rule's cells
-are:
+The counts are those of r10's layouts. The far rule's cells are:
 
 - the load mux, ``AO22(cfg_load, intake QN, ~cfg_load, flop QN)``, with one inverter
   for ``~cfg_load``, and ``NOR2(rst, mux)`` into the flop's D pin; the flop's QN is
@@ -118,7 +117,10 @@ are:
 - BUFx2 repeaters that bring ``cfg_load``, ``rst`` and the insert's
   ``intake_data[32]`` QN from their nearest copies to the flop, the first beside
   the tapped pin and the others about every 70 um
-- three NOR4 and a NAND3 for ``|d[11:0]``, and ``far = AO22(d[13], d[13], d[12], |d[11:0])``
+- three NOR4 and a NAND3 for ``|d[11:0]``, and ``far = AO22(d[13], d[13], d[12], |d[11:0])``.
+  A NOR4 taken more than 10 um from the place drives its wire through a BUFx2
+  beside it: in r10 one of the three came from a cluster 12.6 um away, and its
+  wire alone reached 355 ps of slew at the slow corner
 - ``rule_short = NOR4(flop QN, l[0], l[1], l[3])``, ``NAND2(first_listed, l[2])``
   and an inverter, ``NOR2(l[4], l[5])``, and a NAND3 and an inverter that join the
   three into ``four``, high with the rule on and a listed first entry of length 4
@@ -127,7 +129,7 @@ are:
 
 The flop and its mux are taken beside the match output, and the term's gates beside
 the gate that drives ``skip_first``. The distance bits, which arrive last, pass one
-NOR4, the NAND3 and two AO22.
+NOR4 (and at most its buffer), the NAND3 and two AO22.
 
 Timing of the far rule
 ----------------------
