@@ -8,7 +8,7 @@ the west edge, the match output leaves at the notch's south edge, and clock, res
 and scan come in on the south edge. The block is fed from the engine's grid on its
 M9 straps and closes timing at 1.0 GHz on its own, so the parent sees only the
 ports, their budgets and the views listed below. These notes give what the parent
-must provide and may expect. Figures come from run r09, the base of release 1.0,
+must provide and may expect. Figures come from run r10, the base of release 1.1,
 or from the hand-off views of its layout and their read-back, as each line says.
 
 Outline and notch
@@ -97,7 +97,7 @@ VSS   6.76 to 136.36    4        6.76 to 265.96    7     28
 VSS   179.56 to 309.16  4        6.76 to 93.16     3     12
 ====  ================  =======  ================  ====  ======
 
-The block was signed off at a static drop of 2.05% on VDD and 1.64% on VSS (r09),
+The block was signed off at a static drop of 2.06% on VDD and 1.64% on VSS (r10),
 against a limit of 3% per rail. That limit is the block's own share, measured
 from its M9 pins to every cell and macro pin, and the engine and chip grids must
 hold their drop within what the chip's budget leaves. The figure is an estimate,
@@ -117,9 +117,9 @@ Clocks and reset
 gives one of them to every flop and macro. In functional operation
 ``test_mode`` and ``scan_en`` must be held at 0, and ``scan_clk`` may be still.
 
-The block's own clock tree delay from the ``clk`` pin to its registers is 341.6 to
-376.1 ps at the slow corner and 208.5 to 237.9 ps at the fast corner, as the clock
-check reads it on the extracted r09 layout, and the SRAMs lie within that spread,
+The block's own clock tree delay from the ``clk`` pin to its registers is 338.9 to
+376.3 ps at the slow corner and 206.1 to 237.3 ps at the fast corner, as the clock
+check reads it on the extracted r10 layout, and the SRAMs lie within that spread,
 each a tenth of it clear of either end. The parent's tree must
 balance its registers that talk to the block against that delay.
 
@@ -191,8 +191,8 @@ every input and 10 fF on every output.
 
 Because the minimum delays count from the registers' clock, a parent register on
 the same ``clk`` pin that drives an input straight through does not hold. In the
-read-back's parent (``make handoff-check`` on the r09 layout), such a register
-into ``s_axis_tvalid`` missed hold by 149 ps at the slow corner and 130 ps at the
+read-back's parent (``make handoff-check`` on the r10 layout), such a register
+into ``s_axis_tvalid`` missed hold by 146 ps at the slow corner and 127 ps at the
 fast one.
 
 Match output
@@ -223,7 +223,7 @@ Every functional flop is on one of eight chains from ``scan_in[i]`` to
 ``scan_out[i]``, shifted on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1.
 ``scan_en`` also holds every clock gate open. The two reset synchroniser flops are
 off the chains, and in test mode ``rst_n`` has no effect on the chains while
-``scan_en`` is 1. The chains were read from the final netlist of r09 by the
+``scan_en`` is 1. The chains were read from the final netlist of r10 by the
 scan-shift check's tracer:
 
 ==========  =========  ==================================

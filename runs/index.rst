@@ -164,3 +164,30 @@ with extracted parasitics.
      - 0
      - 0 judged
      - as the recording run
+   * - `r10 <r10_release.rst>`_
+     - 0ebb824
+     - release 1.1 base, clean clone, recording run (SIGNOFF PASS)
+     - +126.6
+     - 0
+     - +2.3
+     - 0
+     - 0 judged, 0 router markers
+     - 9,032 um2 cells, 98,988 um2 die
+   * - `r10 <r10_release.rst>`_
+     - 0ebb824
+     - release 1.1 stepping B, clean clone, recording run (SIGNOFF FAIL, one pin's slew)
+     - +93.4
+     - 0
+     - +2.3
+     - 0
+     - 0 judged, 0 router markers
+     - as the base
+   * - `r10 <r10_release.rst>`_
+     - 4e7b1f3
+     - release 1.1 stepping B, clean clone, recording run (SIGNOFF PASS)
+     - +97.5
+     - 0
+     - +2.3
+     - 0
+     - 0 judged, 0 router markers
+     - 9,032 um2 cells
