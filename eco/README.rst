@@ -140,11 +140,10 @@ now registers the selected list in a stage whose flops drive ``first_length``,
 ``first_distance`` and ``first_listed``, cuts each beat for both values of
 ``skip_first`` so that ``skip_first`` only selects, loads the stage only when it is
 empty so that no clock gate's enable waits for the skip, and gives ``skip_first`` a
-single buffered load. In the trial on the placed base (r08) the far rule keeps
-68.7 ps of setup slack at SS, from the stage's ``entries`` through the term to the
-output buffer's data. Stepping B's whole sign-off on the routed r09 base passed
-slack at every corner, with +93.2 ps of setup at SS and +1.8 ps of hold at FF, and
-ended SIGNOFF OPEN only on its frozen item (r09).
+single buffered load. In the trial on the placed base (r08 to r10) the far rule
+keeps 68.7 ps of setup slack at SS, from the stage's ``entries`` through the term
+to the output buffer's data. Stepping B's whole sign-off on the routed r10 base
+printed SIGNOFF PASS, with +97.5 ps of setup at SS and +2.3 ps of hold at FF.
 
 Layout
 ------
