@@ -246,7 +246,7 @@ read them back. The abstract is compared with the DEF, the abstract and each
 Liberty model are linked and timed as a macro in a small parent, a parent routes
 two registers in the notch to the match handshake, and the netlist is timed in
 the timer with each SPEF and each mode's SDC. All of these passed on the views
-of both revisions' r09 layouts.
+of both revisions' r10 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -286,9 +286,10 @@ set of extraction rules, so both files come from that one set and differ only in
 the numbering of inner nodes. They are kept as two files so that a parent reads
 each corner's parasitics the same way on every kit.
 
-The timer's annotation report lists 2,376 driver pins without parasitics on the
-r09 base and 2,346 on stepping B (read-back of their layouts). None drives a load: they are the unused spare cells'
-outputs, unused adder outputs and the SRAMs' unused ``rd_out[34]``. Every net
+The timer's annotation report lists 54 driver pins without parasitics on the r10
+base and on stepping B (read-back of their layouts). None drives a load: they are
+unused adder outputs and the SRAMs' unused ``rd_out[34]``. The unused spare
+outputs each carry their landing, so their nets are annotated. Every net
 with a load is annotated.
 
 Time the models with a propagated clock. With an ideal clock the timer drops the
@@ -306,9 +307,9 @@ The sender controls the far rule, and the lists at the match output follow it.
 With the bit at 0, as the base expects it, the lists are the base's.
 
 The outline, pins, LEF, supply straps, scan chains and both modes' SDC are the
-same as the base's. The netlist, GDS, Liberty models and SPEF differ. Made on the
-routed r09 base, stepping B passed slack at every corner in its whole sign-off
-(+93.2 ps of setup at the slow corner, +1.8 ps of hold at the fast one), which
-ended SIGNOFF OPEN only on a frozen item that the notes in ``eco/`` explain. Its
+same as the base's, and so is every layer through M1 and V0. The netlist, GDS,
+Liberty models and SPEF differ. Made on the routed r10 base, stepping B printed
+SIGNOFF PASS in its recording run (+97.5 ps of setup at the slow corner, +2.3 ps
+of hold at the fast one, no change on M1 or V0 in the frozen check). Its
 hand-off views were built and read back on that layout (``make eco-handoff`` and
 ``make eco-handoff-check``), and its own clock tree delay is the base's.

@@ -127,9 +127,10 @@ For stepping B the command printed::
 
 with setup +97.5 ps at SS, hold +2.3 ps at FF, 130 nets rerouted as the frozen
 check counts them, and no cell added, removed, resized or moved. Its own checks
-then ran one by one: the trial (+100.3 and +68.7 ps) and the net check passed,
-and the base-layer XOR, the frozen check of each change's own layout and the
-hand-off read-back were still running when the recorded figures were committed.
+then ran one by one and all passed: the trial (+100.3 and +68.7 ps), the net
+check, the base-layer XOR and routing layers of each change's layout, the frozen
+check of each change's own layout (8 of 8 each), and the hand-off read-back. The
+layout with both changes had the MD5 sum 8f502af5....
 
 Release runs
 ------------
