@@ -135,7 +135,9 @@ layout with both changes had the MD5 sum 8f502af5....
 Release runs
 ------------
 
-RELEASE
+The release run of both revisions, ``make signoff SIGNOFF_FLAGS=--release`` from a
+fresh clone of 514c1a0 with an empty build folder, had not ended when this
+record was written.
 
 Checks seen to fail
 -------------------
