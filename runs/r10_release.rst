@@ -135,9 +135,21 @@ layout with both changes had the MD5 sum 8f502af5....
 Release runs
 ------------
 
-The release run of both revisions, ``make signoff SIGNOFF_FLAGS=--release`` from a
-fresh clone of 514c1a0 with an empty build folder, had not ended when this
-record was written.
+A fresh clone of 514c1a0 with an empty build folder ran ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release``, which built both revisions (8 minutes) and
+ran the sign-off of each and then every own check of both. For the base it
+printed::
+
+    PASS  faults       11 of 11 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS fife_mf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+BRELEASE
+
+For about 25 minutes of the base's release run a second sign-off of the base ran
+on the machine, in the working checkout: a dry run of ``make signoff`` (``make
+-n``) executes a recipe that calls make, and that recipe also starts the sign-off
+command. It was stopped, and it shared no files with the release clone.
 
 Checks seen to fail
 -------------------
