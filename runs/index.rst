@@ -191,3 +191,21 @@ with extracted parasitics.
      - 0
      - 0 judged, 0 router markers
      - 9,032 um2 cells
+   * - `r10 <r10_release.rst>`_
+     - 514c1a0
+     - release 1.1 base, clean clone, release run (SIGNOFF PASS)
+     - +126.6
+     - 0
+     - +2.3
+     - 0
+     - 0 judged
+     - as the recording run
+   * - `r10 <r10_release.rst>`_
+     - 514c1a0
+     - release 1.1 stepping B, clean clone, release run (SIGNOFF PASS)
+     - +97.5
+     - 0
+     - +2.3
+     - 0
+     - 0 judged
+     - as the recording run

@@ -144,7 +144,15 @@ printed::
     PASS  record       20 of 20 items passed
     SIGNOFF PASS fife_mf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-BRELEASE
+and for stepping B::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  faults       2 of 2 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS fife_mf_b: 31 passed; not applicable: antenna, rebuilt, levels
+
+The own checks of both revisions were still running in the release clone when
+this record was committed.
 
 For about 25 minutes of the base's release run a second sign-off of the base ran
 on the machine, in the working checkout: a dry run of ``make signoff`` (``make
