@@ -30,6 +30,24 @@ landing-check: $(LANDING_DEF) $(LANDING_DB) checks/landing_check.py checks/landi
 
 .PHONY: landing-check
 
+# Hold-repair cells
+# Every repair cell of a routed database falls in one class by the pins its
+# buffered path joins, with the FF-corner skew of those paths. The check
+# fails on more cells than the limit (2000, or HOLD_CELL_LIMIT from the
+# environment) or on a cell that fits no class.
+HOLD_CHECK_DB ?= $(call stage_db,final)
+
+hold-check: $(HOLD_CHECK_DB) checks/hold_classes.tcl constraints/fife_mf_func.sdc $(LAYOUT_COMMON)
+	@mkdir -p $(FINAL_DIR)
+	@HOLD_CHECK_DB=$(HOLD_CHECK_DB) HOLD_CHECK_SDC=constraints/fife_mf_func.sdc \
+	    HOLD_CHECK_OUT=$(FINAL_DIR)/hold_classes.rpt \
+	    $(PNR) checks/hold_classes.tcl > $(FINAL_DIR)/hold_classes.log 2>&1 \
+	    || { grep -E '^hold classes|Error' $(FINAL_DIR)/hold_classes.log; exit 1; }
+	@grep -E '^hold classes' $(FINAL_DIR)/hold_classes.log
+	@grep -q '^hold classes: PASS' $(FINAL_DIR)/hold_classes.log
+
+.PHONY: hold-check
+
 # Hand-off read-back
 # The abstract against the DEF, the abstract and each corner's timing model
 # linked in a small parent, two registers placed in the notch and routed to
