@@ -99,7 +99,7 @@ signoff-validate:
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--record writes the figures, --release applies the release bars
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   := layout-check landing-check clock-check route-check eco-trial handoff-check \
+OWN_CHECKS   := layout-check landing-check clock-check hold-check route-check eco-trial handoff-check \
     $(if $(wildcard tools/checks.mk),reset-check scan-check)
 ECO_OWN_CHECKS := eco-check-nets eco-layout-check eco-frozen eco-handoff-check
 
