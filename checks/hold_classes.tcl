@@ -459,7 +459,7 @@ foreach example $unclassified_examples {
 }
 
 if {$class_cells(unclassified) > 0} {
-    finish "FAIL, $class_cells(unclassified) repair cells unclassified"
+    finish "FAIL, $class_cells(unclassified) of $cell_count repair cells unclassified"
 }
 if {$cell_count > $hold_cell_limit} {
     finish "FAIL, $cell_count repair cells, limit $hold_cell_limit"
