@@ -35,12 +35,15 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(HANDOFF_DB) flow/handoff_sdc.tcl $(LAY
 # The abstract, its blockages cut to the L so that the notch stays free
 # The match pins stop short of the notch's edge, and each gets a channel
 # through the M5 blockage that keeps M5's wide-metal spacing (72 nm) on
-# either side of it.
+# either side of it. Pad carries no blockage at all, because the parent's
+# grid comes down through it onto the M9 supply pins and the block draws
+# nothing there.
 HANDOFF_ACCESS_SPACING := 0.072
+HANDOFF_OPEN_LAYERS    := Pad
 
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/work/$(TOP).box.lef $(HANDOFF_DEF) flow/lef_outline.py
 	$(PYTHON_EXE) flow/lef_outline.py --def $(HANDOFF_DEF) --lef $< --out $@ \
-	    --access-spacing $(HANDOFF_ACCESS_SPACING)
+	    --access-spacing $(HANDOFF_ACCESS_SPACING) $(addprefix --open-layer ,$(HANDOFF_OPEN_LAYERS))
 
 $(HANDOFF_MODEL_SDC): constraints/fife_mf_func.sdc
 	@mkdir -p $(@D)

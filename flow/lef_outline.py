@@ -11,6 +11,10 @@ die edges exactly.
 A pin that stops short of the die edge (the match pins at the notch) gets an
 access channel through its layer's blockage, from the pin to the edge and a
 spacing wider than the pin on either side, so that a parent can reach it.
+
+A layer named with --open-layer loses its blockage altogether. The block draws
+nothing on Pad, and the parent's grid comes down through Pad and V9 onto the
+M9 supply pins, so Pad is left open over the whole L.
 """
 
 import argparse
@@ -122,6 +126,8 @@ def main():
                         help="largest gap, in um, between a pin and the die edge that gets a channel")
     parser.add_argument("--access-spacing", type=float, required=True,
                         help="blockage kept clear on either side of a channel, in um")
+    parser.add_argument("--open-layer", action="append", default=[],
+                        help="layer whose blockage is left out, may be given more than once")
     args = parser.parse_args()
 
     units, polygon = die_polygon(args.def_path)
@@ -163,6 +169,7 @@ def main():
 
     replaced = 0
     clipped = 0
+    opened = set()
     in_obs = False
     layer = None
     lines = []
@@ -175,6 +182,9 @@ def main():
                 in_obs = False
             if in_obs and stripped.split()[:1] == ["LAYER"]:
                 layer = stripped.split()[1]
+            if in_obs and layer in args.open_layer:
+                opened.add(layer)
+                continue
             match = re.match(r"(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
             if in_obs and match:
                 values = tuple(round(float(value) * units) for value in match.group(2, 3, 4, 5))
@@ -197,7 +207,8 @@ def main():
     with open(args.out, "w") as handle:
         handle.writelines(lines)
     print(f"lef outline: {replaced} blockages cut to {len(pieces)} rectangles of the die, {clipped} clipped, "
-          f"{sum(len(holes) for holes in channels.values())} pin access channels")
+          f"{sum(len(holes) for holes in channels.values())} pin access channels, "
+          f"left open: {' '.join(sorted(opened)) or 'none'}")
 
 
 if __name__ == "__main__":
