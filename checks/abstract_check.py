@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off abstract against the routed DEF: outline, blockages and pins."""
+"""Hand-off abstract against the routed DEF: outline, blockages, open layers and pins."""
 
 import argparse
 import re
@@ -54,6 +54,44 @@ def read_def(path):
     return units, die, pins
 
 
+def def_layer_uses(path, layers, lef_vias):
+    """The DEF's pins, wires, vias and fill that touch any of layers, as
+    (section, statement name) pairs. A via counts when the technology LEF or
+    the DEF's own VIAS section gives it a shape on one of the layers."""
+    vias = set(lef_vias)
+    needles = tuple(layers)
+    sections = ("VIAS", "PINS", "SPECIALNETS", "NETS", "FILLS")
+    uses = []
+    section = None
+    name = None
+    with open(path) as stream:
+        for line in stream:
+            stripped = line.strip()
+            if section is None:
+                match = re.match(r"(\w+) \d+ ;", stripped)
+                if match and match.group(1) in sections:
+                    section = match.group(1)
+                continue
+            if stripped == f"END {section}":
+                if section == "VIAS":
+                    needles = tuple(set(layers) | vias)
+                section = None
+                continue
+            if stripped.startswith("- "):
+                name = stripped.split()[1]
+            if not any(needle in stripped for needle in needles):
+                continue
+            words = set(stripped.replace(";", " ").split())
+            if section == "VIAS":
+                if words & set(layers):
+                    vias.add(name)
+            elif words & (set(layers) | vias):
+                uses.append((section, name))
+    if section is not None:
+        raise FormatError(f"{path}: section {section} has no END")
+    return uses
+
+
 def def_pin(statement):
     parts = [part.strip() for part in statement.rstrip(";").split("+")]
     if not parts[0].startswith("- "):
@@ -99,6 +137,17 @@ def lef_tokens(path):
             line = line.split("#", 1)[0]
             tokens.extend(line.replace(";", " ; ").split())
     return tokens
+
+
+def lef_vias_on(path, layers):
+    """Names of the technology LEF's fixed vias that have a shape on any of layers."""
+    with open(path) as stream:
+        text = stream.read()
+    names = set()
+    for match in re.finditer(r"^\s*VIA\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        if set(re.findall(r"\bLAYER\s+(\S+)\s*;", match.group(2))) & set(layers):
+            names.add(match.group(1))
+    return names
 
 
 def to_dbu(value, units):
@@ -335,6 +384,8 @@ def main():
                         help="largest gap, in um, between a pin and its die edge")
     parser.add_argument("--access-spacing", type=float, default=0.0,
                         help="blockage kept clear on either side of a pin's access channel, in um")
+    parser.add_argument("--open-layer", action="append", default=[],
+                        help="routing layer that the abstract must leave open and the DEF must not draw on")
     args = parser.parse_args()
 
     try:
@@ -351,6 +402,9 @@ def main():
         for index in range(len(tokens) - 3):
             if tokens[index] == "LAYER" and tokens[index + 2] == "TYPE" and tokens[index + 3] == "ROUTING":
                 routing_layers.append(tokens[index + 1])
+        open_uses = []
+        if args.open_layer:
+            open_uses = def_layer_uses(args.def_path, args.open_layer, lef_vias_on(args.tech, args.open_layer))
     except (FormatError, OSError, ValueError, IndexError) as error:
         print(f"abstract check: FAIL, {error}")
         sys.exit(1)
@@ -371,11 +425,13 @@ def main():
     if not routing_layers:
         faults.append("no routing layer in the technology LEF")
     for layer in routing_layers:
-        if layer not in macro["obs"]:
+        if layer not in macro["obs"] and layer not in args.open_layer:
             faults.append(f"no blockage on routing layer {layer}")
     channels = access_channels(def_pins, die_edge_names(die), round(args.access_reach * units),
                                round(args.access_spacing * units))
     for layer, rects in sorted(macro["obs"].items()):
+        if layer in args.open_layer:
+            continue
         expected = outline
         for hole in channels.get(layer, []):
             expected = [part for rect in expected for part in subtract(rect, hole)]
@@ -385,6 +441,18 @@ def main():
                 faults.append(f"{layer}: die area {where} not blocked")
             else:
                 faults.append(f"{layer}: blockage {where} outside the die outline")
+
+    # Open layers
+    # The parent's grid comes down through these onto the block's supply pins,
+    # so the abstract must not block them and the block must draw nothing there.
+    for layer in args.open_layer:
+        if layer not in routing_layers:
+            faults.append(f"open layer {layer} is not a routing layer of the technology LEF")
+        if layer in macro["obs"]:
+            faults.append(f"{layer}: blocked by {len(macro['obs'][layer])} rectangles, but must be left open")
+    if open_uses:
+        shown = ", ".join(f"{section} {name}" for section, name in open_uses[:3])
+        faults.append(f"the DEF draws on {' '.join(args.open_layer)} in {len(open_uses)} lines, first in {shown}")
 
     # Pins
     for name in sorted(set(def_pins) - set(macro["pins"])):
@@ -405,6 +473,7 @@ def main():
 
     blocked = len(macro["obs"])
     print(f"abstract check: {len(macro['pins'])} pins, {blocked} blocked layers, "
+          f"open layers {' '.join(args.open_layer) or 'none'}, "
           f"die polygon of {len(die)} vertices as {len(outline)} rectangles")
     for fault in faults[:40]:
         print(f"abstract check: {fault}")

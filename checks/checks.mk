@@ -31,7 +31,8 @@ landing-check: $(LANDING_DEF) $(LANDING_DB) checks/landing_check.py checks/landi
 .PHONY: landing-check
 
 # Hand-off read-back
-# The abstract against the DEF, the abstract and each corner's timing model
+# The abstract against the DEF, with Pad left open and nothing of the block's
+# own on it, the abstract and each corner's timing model
 # linked in a small parent, two registers placed in the notch and routed to
 # the match handshake, and the netlist with each corner's parasitics and each
 # mode's constraints in the timer. HANDOFF_CHECK_DIR may name a copy of
@@ -59,7 +60,7 @@ handoff-check-abstract: $(HANDOFF_CHECK_DIR)/$(TOP).lef $(HANDOFF_DEF) checks/ab
 	@mkdir -p $(HANDOFF_CHECK_LOGS)
 	$(call handoff_check_run,abstract,$(PYTHON_EXE) checks/abstract_check.py --def $(HANDOFF_DEF) \
 	    --lef $(HANDOFF_CHECK_DIR)/$(TOP).lef --tech $(firstword $(KIT_LEFS)) \
-	    --access-spacing $(HANDOFF_ACCESS_SPACING),abstract check:)
+	    --access-spacing $(HANDOFF_ACCESS_SPACING) $(addprefix --open-layer ,$(HANDOFF_OPEN_LAYERS)),abstract check:)
 
 handoff-check-macro: $(addprefix $(HANDOFF_CHECK_DIR)/$(TOP),.lef .slow.lib .fast.lib) \
         checks/handoff_macro.tcl checks/handoff_top.v $(LAYOUT_COMMON)
