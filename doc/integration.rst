@@ -17,8 +17,10 @@ Outline and notch
 The die polygon, in um from the block's origin, is (0, 0), (0, 299.970), (165.024,
 299.970), (165.024, 99.900), (329.994, 99.900), (329.994, 0). The block puts no
 cell, wire, via or pin in the notch. The LEF blocks every layer from the implants
-and wells up to Pad over exactly the L, as two rectangles whose union is that
-polygon, and leaves the notch open on every layer. The parent may place the
+and wells up to M9 over exactly the L, as two rectangles whose union is that
+polygon, and leaves the notch open on every layer. Pad carries no blockage at
+all, since the block draws nothing on it and the parent's grid comes down
+through it to the M9 supply pins (see Power below). The parent may place the
 parser and route anywhere in the notch. The match output's pins lie inside the
 M5 blockage, as the abstract writer leaves every pin, and are reached from the
 notch: in the read-back (``make handoff-check``), a parent with two registers in
@@ -104,10 +106,10 @@ hold their drop within what the chip's budget leaves. The figure is an estimate,
 because the SRAMs' power is the specification's estimate and their timing views
 are typical only.
 
-Note that the LEF also blocks Pad over the whole L, although the block draws
-nothing on Pad. A parent grid that comes down to the straps through V9 from Pad
-crosses that blockage at every feed point, so either the Pad blockage is taken
-out of the LEF or the parent's grid tools are set to ignore it.
+The LEF leaves Pad open over the whole block, so a parent grid on Pad can drop
+its V9 cuts onto the feed points without crossing a blockage. The parent's
+router may also use Pad over the block for its own wires, which is safe because
+the block has nothing on Pad or V9.
 
 Clocks and reset
 ----------------
@@ -246,7 +248,11 @@ read them back. The abstract is compared with the DEF, the abstract and each
 Liberty model are linked and timed as a macro in a small parent, a parent routes
 two registers in the notch to the match handshake, and the netlist is timed in
 the timer with each SPEF and each mode's SDC. All of these passed on the views
-of both revisions' r10 layouts.
+of both revisions' r10 layouts, whose LEF still blocked Pad. The base's views
+were then written again from its r10 layout with Pad left open, at 4 threads,
+and passed the same read-back, with the hold misses and the count of drivers
+without parasitics that these notes give. Stepping B's views have not yet been
+written with Pad open.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +268,8 @@ of both revisions' r10 layouts.
      - the final netlist, flat
      - tap and filler cells, supply connections
    * - ``fife_mf.lef``
-     - outline, pins, and blockages over the L on every layer up to Pad
-     - inner shapes, antenna data
+     - outline, pins, and blockages over the L on every layer up to M9
+     - inner shapes, antenna data, any blockage on Pad
    * - ``fife_mf.slow.lib``, ``fife_mf.fast.lib``
      - timing model of the functional mode, one corner each
      - shift mode and ``scan_clk``, OCV derates, power, the SRAMs' own corners
