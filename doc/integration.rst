@@ -111,6 +111,48 @@ its V9 cuts onto the feed points without crossing a blockage. The parent's
 router may also use Pad over the block for its own wires, which is safe because
 the block has nothing on Pad or V9.
 
+Power consumption
+-----------------
+
+The block draws 86.5 mW in run r10, as the sign-off power check gives it for
+the final layout of the base. The figure is taken at the typical corner (TT,
+0.7 V, 25 C) with the extracted typical parasitics, and with the activity of
+the testbench's workload run simulated on the final netlist at 1.0 GHz. That
+run lasts 498,287 cycles and holds the reset and head sweep, the
+32-byte-period stream at depth 32 that gives the throughput target, the same
+stream with an early stop, two blocks of mixed data, and the idle gaps between
+them. Power is averaged over the whole run, and glitches are not counted.
+
+The SRAMs' share is each macro's Liberty power at that activity plus the
+specification's estimate of its power (the design plan, section Power and IR
+drop), which the sign-off configuration adds to every instance. The Liberty
+views already carry an access energy, so the SRAMs are counted twice and their
+share is pessimistic. The logic is split as the power check groups it: the
+clock network is every cell that drives a clock (buffers, gates and the mux),
+the sequential share is the 11,907 registers, and the rest is combinational.
+Leakage is 1.8 mW, almost all of it in the SRAMs' views, and the logic leaks
+0.05 mW at this corner.
+
+======================  ===================  ====================  =================
+part                    Liberty (mW, r10)    estimate (mW, r10)    total (mW, r10)
+======================  ===================  ====================  =================
+8 window SRAMs          22.7                 16.0                  38.7
+2 head SRAMs            5.6                  5.0                   10.6
+4 chain SRAMs           11.3                 12.0                  23.3
+all SRAMs               39.7                 33.0                  72.7
+clock network           3.9                  \-                    3.9
+sequential cells        5.2                  \-                    5.2
+combinational cells     4.7                  \-                    4.7
+all logic               13.8                 \-                    13.8
+block                   53.5                 33.0                  86.5
+======================  ===================  ====================  =================
+
+The figures are summed from the power check's instance table of the base in
+r10 and rounded, so the SRAM rows do not add up exactly. Stepping B draws
+86.5 mW in its own r10 run. Without the estimates the block would draw 53.5 mW,
+which is the closer figure for the parent's budget if the SRAMs' Liberty power
+is trusted.
+
 Clocks and reset
 ----------------
 
