@@ -578,9 +578,16 @@ the layout flow, two threads) gives 37,252 and 37,063 um2 of design area, 38.8% 
 38.6% utilization, and a worst setup slack of +97.0 and +100.2 ps at that stage. The
 routed layout and sign-off were not rerun with the new gates.
 
-Every functional flop is a scan flop on one of eight chains, about 1,480 flops each
-with the spare flops, stitched by location after global placement. One load takes
-about 14.8 us at 100 MHz. The two synchroniser flops stay off the chains. In ``func`` the timing
+Every functional flop is a scan flop on one of eight chains, about 1,490 flops each
+with the spare flops. The chains are first stitched by location after global
+placement, so that placement sees them, and drawn again once the clock tree is
+built. Each chain then takes the flops of whole leaves of the tree, runs through
+a leaf before it moves on, and crosses to the next leaf where the capture flop is
+clocked no later than the launch flop, as far as the leaves' places allow. A
+link between two flops on one leaf shares nearly all of its clock path, so the
+derate on the rest leaves it little to repair for hold. The chains stay within
+one flop of each other in length and keep their ports on the south edge. One
+load takes about 14.9 us at 100 MHz. The two synchroniser flops stay off the chains. In ``func`` the timing
 constraints hold ``test_mode`` and ``scan_en`` at 0, in ``shift`` at 1.
 
 The macros' clock pins are balanced with the registers, with no deliberate offset,
@@ -602,6 +609,20 @@ BUFx16f and took its clock from 375.1 to 367.4 ps at SS, inside its window of
 pin's own load, and one such move put a bank 22 ps later. Hanging each macro on a
 buffer of its own, picked on placement estimates, put two banks 25 ps off after
 routing.
+After routing, the leaf buffer of the latest or the earliest leaf may take
+another of the tree's sizes, in up to twelve rounds, where that narrows the
+slow-corner spread and leaves the fast one no wider. Each size is tried on the
+extracted wires, with the leaf's siblings timed again, and made in the
+route_eco stage.
+
+Hold repair pads only the ends that miss its margin, with the kit's delay cells
+(HB1xp67 to HB4xp67) as well as buffers. After the tree it aims at 0 ps on
+placement estimates, and on global routes at 5 ps. The route stage then reads
+every end under 4 ps on the extracted wires, since sign-off has read about 2 ps
+less hold slack than that extraction, and the route_eco stage puts the smallest
+delay cell that covers the shortfall in front of its pin, where the end's setup
+slack exceeds 150 ps.
+
 We aim the registers' spread (skew) at 40 ps at the slow corner, and the clock
 check holds it to 45 ps. Routed layouts of one netlist gave 35 to 44 ps, as
 placement moved a few gated branches and spare flops to the ends of the spread,

@@ -100,14 +100,20 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan chains drawn again on the tree
+source [file dirname [info script]]/scan_order.tcl
+estimate_parasitics -placement
+
 report_clock_latency
 report_clock_skew -setup
 report_clock_skew -hold
 
 # Repair
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+unset_dont_use $hold_cells
+repair_timing -setup -setup_margin $late_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -23,8 +23,10 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+unset_dont_use $hold_cells
+repair_timing -setup -setup_margin $late_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect
@@ -75,6 +77,119 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $out/worst_hold_paths.rpt
 with_output_to_variable violations {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 puts $violations
+
+# Register leaves at the ends of the spread
+# Routing lengthens a few gated branches past what the tree builder planned
+# for, and routed register skew came out 6 to 12 ps above its limit. In a few
+# rounds, the leaf buffer of the latest or the earliest leaf takes the size
+# among the tree's own that narrows the slow-corner spread most without
+# widening the fast one. A resize moves the leaf and its siblings, whose
+# arrivals are read again. The sizes go to route_eco.txt.
+set block [ord::get_db_block]
+set leaf_loads [dict create]
+set leaf_parent [dict create]
+set arrival [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    set leaf {}
+    if {$driver ne "NULL" && [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] >= 0} {
+        set leaf [[$driver getInst] getName]
+        dict set leaf_parent $leaf [[[[$driver getInst] findITerm A] getNet] getName]
+    }
+    set name [get_full_name $pin]
+    dict lappend leaf_loads $leaf $name
+    foreach corner {slow fast} {
+        dict set arrival $name $corner [rise_arrival $pin $corner]
+    }
+}
+proc arrival_range {corner} {
+    set low 1e9
+    set high -1e9
+    set low_pin {}
+    set high_pin {}
+    dict for {name value} $::arrival {
+        set at [dict get $value $corner]
+        if {$at < $low} {
+            set low $at
+            set low_pin $name
+        }
+        if {$at > $high} {
+            set high $at
+            set high_pin $name
+        }
+    }
+    return [list [expr {$high - $low}] $low_pin $high_pin]
+}
+proc leaf_of {name} {
+    dict for {leaf names} $::leaf_loads {
+        if {[lsearch -exact $names $name] >= 0} {
+            return $leaf
+        }
+    }
+    return {}
+}
+proc read_family {leaf} {
+    set parent [dict get $::leaf_parent $leaf]
+    dict for {other names} $::leaf_loads {
+        if {$other eq {} || [dict get $::leaf_parent $other] ne $parent} {
+            continue
+        }
+        foreach name $names {
+            foreach corner {slow fast} {
+                dict set ::arrival $name $corner [rise_arrival [get_pins $name] $corner]
+            }
+        }
+    }
+}
+set leaf_sizes [dict create]
+lassign [arrival_range slow] spread_slow
+lassign [arrival_range fast] spread_fast
+puts [format "leaf clocks: register spread %.1f ps at the slow corner, %.1f ps at the fast" $spread_slow $spread_fast]
+for {set round 0} {$round < $leaf_rounds} {incr round} {
+    lassign [arrival_range slow] spread_slow low_pin high_pin
+    lassign [arrival_range fast] spread_fast
+    set best {}
+    set best_spread $spread_slow
+    foreach pin [list $high_pin $low_pin] {
+        set leaf [leaf_of $pin]
+        if {$leaf eq {}} {
+            continue
+        }
+        set original [[[$block findInst $leaf] getMaster] getName]
+        set saved $arrival
+        foreach master $clock_buffers {
+            if {$master eq $original} {
+                continue
+            }
+            replace_cell $leaf $master
+            read_family $leaf
+            set trial_slow [lindex [arrival_range slow] 0]
+            set trial_fast [lindex [arrival_range fast] 0]
+            if {$trial_slow < $best_spread - 0.2 && $trial_fast <= $spread_fast + 0.2} {
+                set best [list $leaf $master]
+                set best_spread $trial_slow
+            }
+            replace_cell $leaf $original
+            set arrival $saved
+        }
+    }
+    if {$best eq {}} {
+        break
+    }
+    lassign $best leaf master
+    replace_cell $leaf $master
+    read_family $leaf
+    dict set leaf_sizes $leaf $master
+    puts [format "leaf clocks: %s to %s, spread %.1f ps at the slow corner" $leaf $master $best_spread]
+}
+lassign [arrival_range slow] spread_slow
+lassign [arrival_range fast] spread_fast
+puts [format "leaf clocks: register spread now %.1f ps at the slow corner, %.1f ps at the fast" $spread_slow $spread_fast]
 
 # SRAM clocks on the routed tree
 # The clock tree stage balances the SRAMs on placement estimates. An SRAM
@@ -223,7 +338,7 @@ foreach corner {slow fast} {
 }
 
 set moves [open $out/route_eco.txt w]
-dict for {buffer master} $sizes {
+dict for {buffer master} [dict merge $leaf_sizes $sizes] {
     puts $moves [list size $buffer $master]
 }
 dict for {name target} $aims {
@@ -307,5 +422,38 @@ foreach line [split $violations \n] {
     puts "route eco: $name from $master to ${kind}x${bigger}_$flavour for its slew"
     incr resized
 }
+
+# Hold on extracted wires
+# Repair on global routes aims at its margin, yet extraction reads some SRAM
+# inputs up to 10 ps shorter, and sign-off reads about 2 ps less than this
+# extraction. An end still under eco_hold_slack at the fast corner gets a
+# delay cell in front of its pin in the next stage, the smallest that covers
+# the shortfall, where its slow-corner setup slack can carry that cell.
+set padded 0
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_slack \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set shortfall [expr {$eco_hold_slack - [get_property $path slack]}]
+    set cell {}
+    foreach {master delay} $eco_hold_cells {
+        if {$delay >= $shortfall} {
+            set cell $master
+            break
+        }
+    }
+    if {$cell eq {}} {
+        puts [format "route eco: %s short of hold by %.1f ps, more than one delay cell gives" $name $shortfall]
+        continue
+    }
+    set setup_paths [find_timing_paths -path_delay max -scenes slow -to $pin]
+    if {[llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] < $eco_hold_setup_room} {
+        puts [format "route eco: %s short of hold by %.1f ps, left for lack of setup slack" $name $shortfall]
+        continue
+    }
+    puts $moves [list hold $name $cell]
+    puts [format "route eco: %s short of hold by %.1f ps, gets %s" $name $shortfall $cell]
+    incr padded
+}
 close $moves
-puts "route eco: $resized drivers to resize"
+puts "route eco: $resized drivers to resize, $padded ends to pad for hold"

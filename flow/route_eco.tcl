@@ -1,7 +1,8 @@
-# SRAM clock moves and driver sizes that the route stage picked, on the routed database
+# SRAM clock moves, driver sizes and hold cells that the route stage picked, on the routed database
 source [file dirname [info script]]/settings.tcl
 
 read_db $::env(STAGE_IN)
+read_corner_libraries
 set out $::env(STAGE_OUT)
 set block [ord::get_db_block]
 set edits [split [string trim [read [open [file dirname $::env(STAGE_IN)]/route_eco.txt]]] \n]
@@ -41,13 +42,26 @@ if {[llength $edits] > 0} {
                 lappend resized $inst
                 puts "route eco: $inst_name now $master_name"
             }
+            hold {
+                lassign $edit kind pin_name master_name
+                set pin [get_pins $pin_name]
+                if {[llength $pin] != 1} {
+                    error "no pin $pin_name"
+                }
+                set old [[sta::sta_to_db_pin $pin] getNet]
+                set cell [insert_buffer -buffer_cell $master_name -load_pins $pin \
+                    -buffer_name eco_hold -net_name eco_hold]
+                lappend resized [$block findInst [get_full_name $cell]]
+                dict set touched [$old getName] $old
+                puts "route eco: $master_name [get_full_name $cell] in front of $pin_name"
+            }
             default {
                 error "unknown edit: $edit"
             }
         }
     }
 
-    # Only the resized cells move while they are legalised
+    # Only the resized and new cells move while they are legalised
     if {[llength $resized] > 0} {
         set locked {}
         foreach inst [$block getInsts] {

@@ -140,6 +140,7 @@ set clock_max_skew 30
 # a few gated branches and spare flops to the ends of the spread.
 set register_skew_limit 45
 set chain_spread_limit 15.0
+set leaf_rounds 12
 
 # Rising clock arrival at a pin, midway between early and late
 proc rise_arrival {pin corner} {
@@ -167,7 +168,16 @@ proc on_free_tree {net root} {
     return 0
 }
 set cts_hold_margin 0
-set hold_buffer BUFx2_ASAP7_75t_R
+
+# Setup repair after the tree aims well past zero, since its slack after
+# routing scattered from +82 to +98 ps at a margin of 0 to 60 ps. At 120 ps
+# the routed slack held above +150 ps.
+set late_setup_margin 120
+
+# Hold repair may use the kit's delay cells, which the don't-use pattern
+# *xp* bars elsewhere. They give several times the delay of a BUFx2 in less
+# area.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 # Most of the overflow of a stock route lay on M6 over the inner window
@@ -176,7 +186,18 @@ set hold_buffer BUFx2_ASAP7_75t_R
 # access is given back on M6 and M7. M2 to M5 keep the stock share.
 set lower_layer_adjustment 0.25
 set upper_layer_adjustment 0.05
+# Hold repair pads only the ends that miss its margin. Global routes read
+# some SRAM inputs up to 10 ps longer than extraction does, and the hold ECO
+# below takes those.
 set route_hold_margin 5
+
+# Hold ECO on the routed database
+# The delay cells' fast-corner delays are those of the kit's tables at a light
+# load. A cell is added only where slow-corner setup slack exceeds
+# eco_hold_setup_room, about three times the largest cell's slow delay.
+set eco_hold_slack 4
+set eco_hold_cells {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 27 HB4xp67_ASAP7_75t_R 35}
+set eco_hold_setup_room 150
 
 # Final
 # Plain fillers only, in every threshold flavour, since a gap takes the

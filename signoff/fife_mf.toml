@@ -61,7 +61,7 @@ model = ["tb/models/macro_watch.sv", "tb/models/fakeram_256x128.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps every flop for a scan flop and stitches the chains by location after global placement; scan_out is tied low in the RTL"
+reason = "the layout flow swaps every flop for a scan flop and stitches the chains by location after global placement and draws them again on the built clock tree; scan_out is tied low in the RTL"
 
 # Reset
 [[crossing]]
