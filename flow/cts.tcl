@@ -114,6 +114,7 @@ unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $late_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only
 set_dont_use $hold_cells
+repair_design
 detailed_placement
 check_placement -verbose
 global_connect

@@ -27,6 +27,7 @@ unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $late_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 set_dont_use $hold_cells
+repair_design
 detailed_placement
 check_placement -verbose
 global_connect
@@ -39,6 +40,149 @@ foreach corner {slow fast} {
     report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
 }
 report_design_area
+
+# Register leaves at the ends of the spread
+# Global routes take a few gated branches round the notch, well past what the
+# tree builder planned for, and routed register skew came out 6 to 12 ps
+# above its limit. In a few rounds, the leaf buffer of the latest or the
+# earliest register, or one of the two tree buffers above that leaf, takes
+# the size among the tree's own that narrows the slow-corner spread most,
+# while the fast-corner spread stays under leaf_fast_spread or grows no
+# wider. A resize moves every register below the net that feeds the resized
+# buffer, and their arrivals are read again. This is done on global routes,
+# since the nets of a buffer resized after detailed routing were routed anew
+# and came out longer.
+set block [ord::get_db_block]
+global_route -start_incremental
+set arrival [dict create]
+set register_driver [dict create]
+set register_pin [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set driver [[$iterm getNet] getFirstOutput]
+    dict set register_driver $name [expr {$driver eq "NULL" ? {} : [[$driver getInst] getName]}]
+    dict set register_pin $name $pin
+    foreach corner {slow fast} {
+        dict set arrival $name $corner [rise_arrival $pin $corner]
+    }
+}
+proc arrival_range {corner} {
+    set low 1e9
+    set high -1e9
+    set low_pin {}
+    set high_pin {}
+    dict for {name value} $::arrival {
+        set at [dict get $value $corner]
+        if {$at < $low} {
+            set low $at
+            set low_pin $name
+        }
+        if {$at > $high} {
+            set high $at
+            set high_pin $name
+        }
+    }
+    return [list [expr {$high - $low}] $low_pin $high_pin]
+}
+proc tree_buffer {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} {
+        return {}
+    }
+    return $inst
+}
+proc registers_below {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $::arrival $pin_name]} {
+            lappend names $pin_name
+        } elseif {[tree_buffer [$inst getName]] ne {}} {
+            set names [concat $names [registers_below [[$inst findITerm Y] getNet]]]
+        }
+    }
+    return $names
+}
+proc read_below {inst} {
+    foreach name [registers_below [[$inst findITerm A] getNet]] {
+        foreach corner {slow fast} {
+            dict set ::arrival $name $corner [rise_arrival [dict get $::register_pin $name] $corner]
+        }
+    }
+}
+set leaf_sizes [dict create]
+lassign [arrival_range slow] spread_slow
+lassign [arrival_range fast] spread_fast
+puts [format "leaf clocks: register spread %.1f ps at the slow corner, %.1f ps at the fast" $spread_slow $spread_fast]
+for {set round 0} {$round < $leaf_rounds} {incr round} {
+    lassign [arrival_range slow] spread_slow low_pin high_pin
+    lassign [arrival_range fast] spread_fast
+    set candidates {}
+    foreach pin [list $high_pin $low_pin] {
+        set leaf [tree_buffer [dict get $register_driver $pin]]
+        if {$leaf eq {}} {
+            continue
+        }
+        set inst $leaf
+        for {set level 0} {$level < 3 && $inst ne {}} {incr level} {
+            lappend candidates $inst
+            set driver [[[$inst findITerm A] getNet] getFirstOutput]
+            set inst [expr {$driver eq "NULL" ? {} : [tree_buffer [[$driver getInst] getName]]}]
+        }
+    }
+    set best {}
+    set best_spread $spread_slow
+    foreach inst $candidates {
+        set name [$inst getName]
+        set original [[$inst getMaster] getName]
+        set saved $arrival
+        foreach master $clock_buffers {
+            if {$master eq $original} {
+                continue
+            }
+            replace_cell $name $master
+            read_below $inst
+            set trial_slow [lindex [arrival_range slow] 0]
+            set trial_fast [lindex [arrival_range fast] 0]
+            if {$trial_slow < $best_spread - 0.2 && $trial_fast <= max($spread_fast + 0.2, $leaf_fast_spread)} {
+                set best [list $inst $master]
+                set best_spread $trial_slow
+            }
+            replace_cell $name $original
+            set arrival $saved
+        }
+    }
+    if {$best eq {}} {
+        break
+    }
+    lassign $best inst master
+    replace_cell [$inst getName] $master
+    read_below $inst
+    dict set leaf_sizes [$inst getName] $master
+    puts [format "leaf clocks: %s to %s, spread %.1f ps at the slow corner" [$inst getName] $master $best_spread]
+}
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach name [dict keys $arrival] {
+    foreach corner {slow fast} {
+        dict set arrival $name $corner [rise_arrival [dict get $register_pin $name] $corner]
+    }
+}
+lassign [arrival_range slow] spread_slow
+lassign [arrival_range fast] spread_fast
+puts [format "leaf clocks: register spread now %.1f ps at the slow corner, %.1f ps at the fast" $spread_slow $spread_fast]
 
 write_db $out/global_route.odb
 
@@ -77,119 +221,6 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $out/worst_hold_paths.rpt
 with_output_to_variable violations {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 puts $violations
-
-# Register leaves at the ends of the spread
-# Routing lengthens a few gated branches past what the tree builder planned
-# for, and routed register skew came out 6 to 12 ps above its limit. In a few
-# rounds, the leaf buffer of the latest or the earliest leaf takes the size
-# among the tree's own that narrows the slow-corner spread most without
-# widening the fast one. A resize moves the leaf and its siblings, whose
-# arrivals are read again. The sizes go to route_eco.txt.
-set block [ord::get_db_block]
-set leaf_loads [dict create]
-set leaf_parent [dict create]
-set arrival [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_property [$pin instance] ref_name]
-    if {[string match ICG* $cell] || [string match fakeram* $cell]} {
-        continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver [[$iterm getNet] getFirstOutput]
-    set leaf {}
-    if {$driver ne "NULL" && [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] >= 0} {
-        set leaf [[$driver getInst] getName]
-        dict set leaf_parent $leaf [[[[$driver getInst] findITerm A] getNet] getName]
-    }
-    set name [get_full_name $pin]
-    dict lappend leaf_loads $leaf $name
-    foreach corner {slow fast} {
-        dict set arrival $name $corner [rise_arrival $pin $corner]
-    }
-}
-proc arrival_range {corner} {
-    set low 1e9
-    set high -1e9
-    set low_pin {}
-    set high_pin {}
-    dict for {name value} $::arrival {
-        set at [dict get $value $corner]
-        if {$at < $low} {
-            set low $at
-            set low_pin $name
-        }
-        if {$at > $high} {
-            set high $at
-            set high_pin $name
-        }
-    }
-    return [list [expr {$high - $low}] $low_pin $high_pin]
-}
-proc leaf_of {name} {
-    dict for {leaf names} $::leaf_loads {
-        if {[lsearch -exact $names $name] >= 0} {
-            return $leaf
-        }
-    }
-    return {}
-}
-proc read_family {leaf} {
-    set parent [dict get $::leaf_parent $leaf]
-    dict for {other names} $::leaf_loads {
-        if {$other eq {} || [dict get $::leaf_parent $other] ne $parent} {
-            continue
-        }
-        foreach name $names {
-            foreach corner {slow fast} {
-                dict set ::arrival $name $corner [rise_arrival [get_pins $name] $corner]
-            }
-        }
-    }
-}
-set leaf_sizes [dict create]
-lassign [arrival_range slow] spread_slow
-lassign [arrival_range fast] spread_fast
-puts [format "leaf clocks: register spread %.1f ps at the slow corner, %.1f ps at the fast" $spread_slow $spread_fast]
-for {set round 0} {$round < $leaf_rounds} {incr round} {
-    lassign [arrival_range slow] spread_slow low_pin high_pin
-    lassign [arrival_range fast] spread_fast
-    set best {}
-    set best_spread $spread_slow
-    foreach pin [list $high_pin $low_pin] {
-        set leaf [leaf_of $pin]
-        if {$leaf eq {}} {
-            continue
-        }
-        set original [[[$block findInst $leaf] getMaster] getName]
-        set saved $arrival
-        foreach master $clock_buffers {
-            if {$master eq $original} {
-                continue
-            }
-            replace_cell $leaf $master
-            read_family $leaf
-            set trial_slow [lindex [arrival_range slow] 0]
-            set trial_fast [lindex [arrival_range fast] 0]
-            if {$trial_slow < $best_spread - 0.2 && $trial_fast <= $spread_fast + 0.2} {
-                set best [list $leaf $master]
-                set best_spread $trial_slow
-            }
-            replace_cell $leaf $original
-            set arrival $saved
-        }
-    }
-    if {$best eq {}} {
-        break
-    }
-    lassign $best leaf master
-    replace_cell $leaf $master
-    read_family $leaf
-    dict set leaf_sizes $leaf $master
-    puts [format "leaf clocks: %s to %s, spread %.1f ps at the slow corner" $leaf $master $best_spread]
-}
-lassign [arrival_range slow] spread_slow
-lassign [arrival_range fast] spread_fast
-puts [format "leaf clocks: register spread now %.1f ps at the slow corner, %.1f ps at the fast" $spread_slow $spread_fast]
 
 # SRAM clocks on the routed tree
 # The clock tree stage balances the SRAMs on placement estimates. An SRAM
@@ -243,7 +274,7 @@ foreach inst $macros {
 set window_share 0.1
 proc outside_window {name} {
     foreach corner {slow fast} {
-        set edge [expr {$::window_share * $::spread($corner)}]
+        set edge [expr {$::window_share * $::spread($corner) + $::macro_window_guard}]
         if {$::at($name,$corner) < $::low($corner) + $edge || $::at($name,$corner) > $::high($corner) - $edge} {
             return 1
         }
@@ -338,7 +369,7 @@ foreach corner {slow fast} {
 }
 
 set moves [open $out/route_eco.txt w]
-dict for {buffer master} [dict merge $leaf_sizes $sizes] {
+dict for {buffer master} $sizes {
     puts $moves [list size $buffer $master]
 }
 dict for {name target} $aims {

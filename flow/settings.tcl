@@ -142,6 +142,12 @@ set register_skew_limit 45
 set chain_spread_limit 15.0
 set leaf_rounds 12
 
+# An SRAM within this much of the clock check's window edge after routing is
+# treated as outside it, since the route_eco stage moved SRAM clocks by up to
+# 0.7 ps.
+set macro_window_guard 1.5
+set leaf_fast_spread 40
+
 # Rising clock arrival at a pin, midway between early and late
 proc rise_arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
@@ -176,7 +182,9 @@ set late_setup_margin 120
 
 # Hold repair may use the kit's delay cells, which the don't-use pattern
 # *xp* bars elsewhere. They give several times the delay of a BUFx2 in less
-# area.
+# area, but drive weakly: a second repair of slew and load follows hold
+# repair, after a delay cell had been left driving two SRAM pins with a
+# 442 ps edge.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
