@@ -251,6 +251,7 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--balance", type=int, default=1, help="most flops by which two chains may differ")
     parser.add_argument("--include", required=True, help="SystemVerilog include written for the testbench")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -278,6 +279,11 @@ def main():
     empty = [result[0] for result in results if not result[1]]
     if unchained or empty:
         sys.exit(f"scan chains: FAIL, {len(unchained)} scan flops off every chain, empty chains {empty}")
+
+    sizes = [len(result[1]) for result in results]
+    if max(sizes) - min(sizes) > args.balance:
+        sys.exit(f"scan chains: FAIL, chains of {min(sizes)} to {max(sizes)} flops, "
+                 f"more than {args.balance} apart")
 
     lengths = ", ".join(str(len(result[1])) for result in results)
     inverts = ", ".join(str(result[2] % 2) for result in results)
