@@ -133,7 +133,7 @@ ci:
 	test $$failed -eq 0
 
 # The README's picture, reduced from the latest layout picture
-DOC_PICTURE_SOURCE ?= $(PLACED_PICTURE)
+DOC_PICTURE_SOURCE ?= $(FINAL_PICTURE)
 
 doc-picture: $(DOC_PICTURE_SOURCE)
 	convert $< -resize 560x -colors 32 doc/layout.png

@@ -107,6 +107,16 @@ $(FINAL_GDS): $(call stage_db,final) $(FINAL_DEF) flow/merge_gds.py
 
 gds: $(FINAL_GDS)
 
+# Picture of the routed layout
+FINAL_PICTURE := $(FINAL_DIR)/$(TOP).png
+
+$(FINAL_PICTURE): $(FINAL_DEF) flow/picture.tcl $(LAYOUT_COMMON)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
+	    $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl \
+	    > $(FINAL_DIR)/picture.log 2>&1
+
+final-picture: $(FINAL_PICTURE)
+
 # Skew and insertion delay of the routed tree at both corners
 clock-check: $(FINAL_DEF)
 	@CLOCK_CHECK_DEF=$(FINAL_DEF) CLOCK_CHECK_SDC=constraints/fife_mf_func.sdc \
@@ -114,4 +124,4 @@ clock-check: $(FINAL_DEF)
 	    || { grep -E 'PASS|FAIL|insertion|Error' $(FINAL_DIR)/clock_check.log; exit 1; }
 	@grep -E 'PASS|FAIL|insertion' $(FINAL_DIR)/clock_check.log
 
-.PHONY: gds clock-check
+.PHONY: gds final-picture clock-check
