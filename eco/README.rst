@@ -171,7 +171,10 @@ netlist edits:
 - Before its first edit, each net that an edit touches is read for the VIA12s
   on its pins (``wires.tcl``), with the net's M2 beside each via: a spare's
   landing patch, or for a router via the M2 on its track within two M3 pitches,
-  short of the net's other vias.
+  up to 18 nm short of the enclosure of the net's next via on that track. On the
+  r11 base the M2 was first cut at the enclosure wherever it went on to another
+  via, and the line end that this left beside ``age_order7052``'s wire end
+  stopped the oldest-grant change with two markers that no further route mended.
 - Every changed net loses its wire. Each of its pins that holds a base via
   leaves the net for the route, and a port on the via's M2 stands in for it, so
   the router reaches the pin from M2 up and never lands on M1. A spare's own
@@ -180,8 +183,8 @@ netlist edits:
   since the router moves a routed wire to make way even on a dont_touch net. The
   pins then go back, and the vias are drawn where they were and joined to the new
   wire at path points (``flow/landing_wires.tcl``), which the router's own wire
-  check needs. A second route mends any line end that the joined vias leave, and
-  the change stops on any router marker that is left.
+  check needs. Up to four further routes mend any line end that the joined vias
+  leave, and the change stops on any router marker that is left.
 
 A tie net that loses a pin is routed again in full, between its remaining
 landings. In the base the router runs a tie net along an M2 track through several

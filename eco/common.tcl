@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set out $::env(ECO_OUT)
+set eco_mend_routes 4
 
 # Routing from M2 up only, since every layer through M1 must stay as in the base
 if {!$trial} {
@@ -153,7 +154,7 @@ proc move_pin {iterm net} {
 
 # Spare count, then routing or the trial's timing
 proc finish_change {} {
-    global used touched block out design trial platform_dir clock_estimate_layer tap_master fill_cells
+    global used touched block out design trial platform_dir clock_estimate_layer tap_master fill_cells eco_mend_routes
     set counts [dict create]
     set clusters [dict create]
     dict for {name master} $used {
@@ -315,20 +316,21 @@ proc finish_change {} {
     }
 
     # The vias back can leave a line end that the router did not see, where
-    # its wire reached a port from another side than the base's. A second
-    # route mends the changed nets around the fixed vias.
+    # its wire reached a port from another side than the base's. Further
+    # routes mend the changed nets around the fixed vias. Each goes on from
+    # the wires that the last one left, and one was not always enough.
     detailed_route -check_only -output_drc $out/drc_landings.rpt
     set report [open $out/drc_landings.rpt]
     set markers [regexp -all -line {^violation type} [read $report]]
     close $report
     puts "eco: $markers router violations with the vias back"
-    if {$markers > 0} {
+    for {set round 1} {$markers > 0 && $round <= $eco_mend_routes} {incr round} {
         detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/drc_mended.rpt -verbose 1
         detailed_route -check_only -output_drc $out/drc_landings.rpt
         set report [open $out/drc_landings.rpt]
         set markers [regexp -all -line {^violation type} [read $report]]
         close $report
-        puts "eco: $markers router violations after the second route"
+        puts "eco: $markers router violations after mending route $round"
     }
 
     # Every wire back to routed

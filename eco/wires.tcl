@@ -46,10 +46,13 @@ proc path_shapes {path} {
 
 # VIA12s on a net's own pins
 # Each is {ITERM X Y PATCH}. PATCH is the net's M2 on the via's track that
-# joins the via's enclosure, within two M3 pitches of it and short of the
-# net's other VIA12s, as one box: it keeps the line ends that the base drew
-# beside the via when the via is drawn again with a new wire. A spare's
-# landing keeps its own patch alone.
+# joins the via's enclosure, within two M3 pitches of it and 18 nm short of
+# the enclosure of the net's next VIA12 on that track, as one box: it keeps
+# the line ends that the base drew beside the via when the via is drawn
+# again with a new wire. A run of the base's M2 that went on to another via
+# of the net is kept up to that via too, since cutting it at this via's
+# enclosure left a line end beside another net's wire end, which no route
+# could mend. A spare's landing keeps its own patch alone.
 proc pin_vias {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -96,18 +99,21 @@ proc pin_vias {net} {
                 if {$ry1 != $by1 || $ry2 != $by2 || $rx1 > $bx2 || $rx2 < $bx1} {
                     continue
                 }
-                set other 0
+                set west [expr {$x - 72}]
+                set east [expr {$x + 72}]
                 foreach point $vias {
                     lassign $point ox oy
-                    if {$oy == $y && $ox != $x && $ox + 14 >= $rx1 && $ox - 14 <= $rx2} {
-                        set other 1
+                    if {$oy != $y || $ox == $x || $ox + 14 < $rx1 || $ox - 14 > $rx2} {
+                        continue
+                    }
+                    if {$ox < $x} {
+                        set west [expr {max($west, min($x - 14, $ox + 32))}]
+                    } else {
+                        set east [expr {min($east, max($x + 14, $ox - 32))}]
                     }
                 }
-                if {$other} {
-                    continue
-                }
-                set nx1 [expr {max($x - 72, min($bx1, $rx1))}]
-                set nx2 [expr {min($x + 72, max($bx2, $rx2))}]
+                set nx1 [expr {max($west, min($bx1, $rx1))}]
+                set nx2 [expr {min($east, max($bx2, $rx2))}]
                 if {$nx1 < $bx1 || $nx2 > $bx2} {
                     set box [list $nx1 $by1 $nx2 $by2]
                     set grown 1
