@@ -618,10 +618,10 @@ route_eco stage.
 Hold repair pads only the ends that miss its margin, with the kit's delay cells
 (HB1xp67 to HB4xp67) as well as buffers. After the tree it aims at 0 ps on
 placement estimates, and on global routes at 5 ps. The route stage then reads
-every end under 4 ps on the extracted wires, since sign-off has read about 2 ps
-less hold slack than that extraction, and the route_eco stage puts the smallest
-delay cell that covers the shortfall in front of its pin, where the end's setup
-slack exceeds 150 ps.
+every end under 8 ps on the extracted wires, since sign-off has read up to
+4.3 ps less hold slack than that extraction, and the route_eco stage puts the
+smallest delay cell that covers the shortfall in front of its pin, where the
+end's setup slack exceeds 150 ps.
 
 We aim the registers' spread (skew) at 40 ps at the slow corner, and the clock
 check holds it to 45 ps. Routed layouts of one netlist gave 35 to 44 ps, as

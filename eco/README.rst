@@ -183,8 +183,19 @@ netlist edits:
   since the router moves a routed wire to make way even on a dont_touch net. The
   pins then go back, and the vias are drawn where they were and joined to the new
   wire at path points (``flow/landing_wires.tcl``), which the router's own wire
-  check needs. Up to four further routes mend any line end that the joined vias
-  leave, and the change stops on any router marker that is left.
+  check needs. A second route mends any line end that the joined vias leave.
+  Where markers stay, the nets at them are routed again alone, each from ports
+  on its own VIA12s with every other wire fixed: first one changed net of each
+  marker, then the other, and last every net at a marker, base nets too. The
+  change stops on any router marker that is left.
+
+On the r11 base the far rule's NOR4 (``spare_031_0_4``) had its input B and its
+output, 108 nm apart on one M2 track, on two changed nets, and the router raised
+each through a VIA23 one M3 pitch towards the other, 8 nm apart. Routed alone,
+the output's net turned east into a clock leaf net's line end
+(``clknet_leaf_0__14323_``), and the last round, which routed both again, left
+no marker. So in that layout one base net besides the changed ones has new
+wire, from M2 up, with its VIA12s kept.
 
 A tie net that loses a pin is routed again in full, between its remaining
 landings. In the base the router runs a tie net along an M2 track through several

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set out $::env(ECO_OUT)
-set eco_mend_routes 4
+set eco_mend_routes 1
 
 # Routing from M2 up only, since every layer through M1 must stay as in the base
 if {!$trial} {
@@ -331,6 +331,110 @@ proc finish_change {} {
         set markers [regexp -all -line {^violation type} [read $report]]
         close $report
         puts "eco: $markers router violations after mending route $round"
+    }
+
+    # Nets still at a marker
+    # Where markers stay between two changed nets, their wires were laid in
+    # the same route, and each kept clear of the other's port but not of the
+    # other's new vias. One changed net of each marker, the first named and
+    # then the last, is routed once more alone, from ports on its landings,
+    # with every other wire fixed. Last, every net at a marker is routed
+    # again, base nets too, each from ports on its own VIA12s, since a spare's
+    # landing can stand boxed in by base wires on three sides.
+    for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+        set report [open $out/drc_landings.rpt]
+        set text [read $report]
+        close $report
+        set again [dict create]
+        foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+            set changed {}
+            set others {}
+            foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+                set net [$block findNet $name]
+                if {[dict exists $touched $name]} {
+                    lappend changed $name
+                } elseif {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    lappend others $name
+                }
+            }
+            if {[llength $changed] > 0 && $round < 3} {
+                set name [lindex $changed [expr {$round == 1 ? 0 : "end"}]]
+                dict set again $name [dict get $touched $name]
+            }
+            if {$round == 3} {
+                foreach name [concat $changed $others] {
+                    dict set again $name [$block findNet $name]
+                }
+            }
+        }
+        dict for {name net} $again {
+            keep_vias $net
+        }
+        if {[dict size $again] == 0} {
+            break
+        }
+        foreach net [$block getNets] {
+            if {![dict exists $again [$net getName]] && ![$net isSpecial] && [$net getWire] ne "NULL"
+                && ![catch {wire_paths [$net getWire]} paths]} {
+                set paths [lmap path $paths {lset path 0 2 FIXED}]
+                odb::dbWire_destroy [$net getWire]
+                write_paths $net $paths
+            }
+        }
+        set ports {}
+        dict for {name net} $again {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            foreach iterm [$net getITerms] {
+                if {![dict exists $::pin_vias $iterm]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set inst_held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $inst setDoNotTouch $inst_held
+                foreach via [dict get $::pin_vias $iterm] {
+                    lassign $via x y patch
+                    set port [odb::dbBTerm_create $net "eco_landing_[incr index]"]
+                    $port setIoType INPUT
+                    set pin [odb::dbBPin_create $port]
+                    odb::dbBox_create $pin [$::tech findLayer M2] {*}$patch
+                    $pin setPlacementStatus FIRM
+                    lappend ports [list $port $iterm $net $x $y $patch]
+                }
+            }
+            $net setDoNotTouch $held
+        }
+        puts "eco: [join [dict keys $again] {, }] routed again alone"
+        detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/drc_alone.rpt -verbose 1
+        set landings [dict create]
+        foreach entry $ports {
+            lassign $entry port iterm net x y patch
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            odb::dbBTerm_destroy $port
+            if {[$iterm getNet] eq "NULL"} {
+                set inst [$iterm getInst]
+                set inst_held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $iterm connect $net
+                $inst setDoNotTouch $inst_held
+            }
+            $net setDoNotTouch $held
+            dict lappend landings [$net getName] [list $x $y $patch $patch]
+        }
+        dict for {name list} $landings {
+            join_landings [$block findNet $name] $list FIXED
+        }
+        detailed_route -check_only -output_drc $out/drc_landings.rpt
+        set report [open $out/drc_landings.rpt]
+        set markers [regexp -all -line {^violation type} [read $report]]
+        close $report
+        puts "eco: $markers router violations after routing those nets alone"
     }
 
     # Every wire back to routed

@@ -456,7 +456,7 @@ foreach line [split $violations \n] {
 
 # Hold on extracted wires
 # Repair on global routes aims at its margin, yet extraction reads some SRAM
-# inputs up to 10 ps shorter, and sign-off reads about 2 ps less than this
+# inputs up to 10 ps shorter, and sign-off reads up to 4.3 ps less than this
 # extraction. An end still under eco_hold_slack at the fast corner gets a
 # delay cell in front of its pin in the next stage, the smallest that covers
 # the shortfall, where its slow-corner setup slack can carry that cell.

@@ -200,10 +200,13 @@ set upper_layer_adjustment 0.05
 set route_hold_margin 5
 
 # Hold ECO on the routed database
-# The delay cells' fast-corner delays are those of the kit's tables at a light
-# load. A cell is added only where slow-corner setup slack exceeds
-# eco_hold_setup_room, about three times the largest cell's slow delay.
-set eco_hold_slack 4
+# Sign-off has read up to 4.3 ps less hold slack than the router's extraction,
+# at an SRAM input behind the route_eco stage's clock changes, so ends under
+# 8 ps are padded. The delay cells' fast-corner delays are those of the kit's
+# tables at a light load. A cell is added only where slow-corner setup slack
+# exceeds eco_hold_setup_room, about three times the largest cell's slow
+# delay.
+set eco_hold_slack 8
 set eco_hold_cells {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 27 HB4xp67_ASAP7_75t_R 35}
 set eco_hold_setup_room 150
 
