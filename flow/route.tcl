@@ -270,7 +270,10 @@ foreach inst $macros {
 # spread inside either end) whose pin is the only load of its tree buffer
 # gets that buffer's size, among the tree's own, that brings it nearest the
 # middle of the spread. Each size is tried on the extracted wires, since a
-# larger buffer also loads the net above it. The sizes go to route_eco.txt.
+# larger buffer also loads the net above it. An SRAM still outside then gets
+# a size for the buffer above, where that keeps the registers below it inside
+# the registers' spread: in r11 window bank 4's own buffer was already the
+# largest. The sizes go to route_eco.txt.
 set window_share 0.1
 proc outside_window {name} {
     foreach corner {slow fast} {
@@ -302,31 +305,51 @@ for {set round 0} {$round < 3} {incr round} {
             || [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] < 0} {
             continue
         }
-        set buffer [[$driver getInst] getName]
-        set original [[[$driver getInst] getMaster] getName]
-        set best $original
-        set best_miss [miss $name]
-        foreach master $clock_buffers {
-            replace_cell $buffer $master
-            foreach corner {slow fast} {
-                set at($name,$corner) [rise_arrival [get_pins $name/clk] $corner]
-            }
-            if {[miss $name] < $best_miss} {
-                set best $master
-                set best_miss [miss $name]
-            }
+        set cells [list [$driver getInst]]
+        set parent [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        if {$parent ne "NULL" && [tree_buffer [[$parent getInst] getName]] ne {}} {
+            lappend cells [$parent getInst]
         }
-        replace_cell $buffer $best
-        foreach other $macros {
-            foreach corner {slow fast} {
-                set at([$other getName],$corner) [rise_arrival [get_pins [$other getName]/clk] $corner]
+        foreach cell $cells {
+            set buffer [$cell getName]
+            set original [[$cell getMaster] getName]
+            set below [expr {$cell eq [$driver getInst] ? {} : [registers_below [[$cell findITerm Y] getNet]]}]
+            set best $original
+            set best_miss [miss $name]
+            foreach master $clock_buffers {
+                replace_cell $buffer $master
+                foreach corner {slow fast} {
+                    set at($name,$corner) [rise_arrival [get_pins $name/clk] $corner]
+                }
+                set inside 1
+                foreach register $below {
+                    foreach corner {slow fast} {
+                        set arrival_now [rise_arrival [dict get $register_pin $register] $corner]
+                        if {$arrival_now < $low($corner) || $arrival_now > $high($corner)} {
+                            set inside 0
+                        }
+                    }
+                }
+                if {$inside && [miss $name] < $best_miss} {
+                    set best $master
+                    set best_miss [miss $name]
+                }
             }
-        }
-        puts [format "macro clocks: %s driver %s from %s to %s, now %.1f and %.1f ps" \
-            $name $buffer $original $best $at($name,slow) $at($name,fast)]
-        if {$best ne $original} {
-            dict set sizes $buffer $best
-            set changed 1
+            replace_cell $buffer $best
+            foreach other $macros {
+                foreach corner {slow fast} {
+                    set at([$other getName],$corner) [rise_arrival [get_pins [$other getName]/clk] $corner]
+                }
+            }
+            puts [format "macro clocks: %s driver %s from %s to %s, now %.1f and %.1f ps" \
+                $name $buffer $original $best $at($name,slow) $at($name,fast)]
+            if {$best ne $original} {
+                dict set sizes $buffer $best
+                set changed 1
+            }
+            if {![outside_window $name]} {
+                break
+            }
         }
     }
     if {!$changed} {
