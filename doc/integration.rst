@@ -9,7 +9,8 @@ and scan come in on the south edge. The block is fed from the engine's grid on i
 M9 straps and closes timing at 1.0 GHz on its own, so the parent sees only the
 ports, their budgets and the views listed below. These notes give what the parent
 must provide and may expect. Figures come from run r10, the base of release 1.1,
-or from the hand-off views of its layout and their read-back, as each line says.
+or from the hand-off views of its layout and their read-back, as each line says,
+and where a line names run r11, from the first recording run of release 1.2.
 
 Outline and notch
 -----------------
@@ -114,11 +115,12 @@ the block has nothing on Pad or V9.
 Power consumption
 -----------------
 
-The block draws 86.5 mW in run r10, as the sign-off power check gives it for
-the final layout of the base. The figure is taken at the typical corner (TT,
-0.7 V, 25 C) with the extracted typical parasitics, and with the activity of
-the testbench's workload run simulated on the final netlist at 1.0 GHz. That
-run lasts 498,287 cycles and holds the reset and head sweep, the
+The block draws 86.5 mW in run r11 (first recording run of release 1.2's
+base), as the sign-off power check gives it for the final layout of the base,
+and drew 86.5 mW in release 1.1's run r10 as well. The figure is taken at the
+typical corner (TT, 0.7 V, 25 C) with the extracted typical parasitics, and with
+the activity of the testbench's workload run simulated on the final netlist at
+1.0 GHz. That run lasts 498,287 cycles and holds the reset and head sweep, the
 32-byte-period stream at depth 32 that gives the throughput target, the same
 stream with an early stop, two blocks of mixed data, and the idle gaps between
 them. Power is averaged over the whole run, and glitches are not counted.
@@ -130,26 +132,26 @@ views already carry an access energy, so the SRAMs are counted twice and their
 share is pessimistic. The logic is split as the power check groups it: the
 clock network is every cell that drives a clock (buffers, gates and the mux),
 the sequential share is the 11,907 registers, and the rest is combinational.
-Leakage is 1.8 mW, almost all of it in the SRAMs' views, and the logic leaks
-0.05 mW at this corner.
+Leakage is 1.9 mW, almost all of it in the SRAMs' views.
 
-======================  ===================  ====================  =================
-part                    Liberty (mW, r10)    estimate (mW, r10)    total (mW, r10)
-======================  ===================  ====================  =================
-8 window SRAMs          22.7                 16.0                  38.7
-2 head SRAMs            5.6                  5.0                   10.6
-4 chain SRAMs           11.3                 12.0                  23.3
-all SRAMs               39.7                 33.0                  72.7
-clock network           3.9                  \-                    3.9
-sequential cells        5.2                  \-                    5.2
-combinational cells     4.7                  \-                    4.7
-all logic               13.8                 \-                    13.8
-block                   53.5                 33.0                  86.5
-======================  ===================  ====================  =================
+======================  ===================  ====================  =================  =================
+part                    Liberty (mW, r11)    estimate (mW, r11)    total (mW, r11)    total (mW, r10)
+======================  ===================  ====================  =================  =================
+8 window SRAMs          22.7                 16.0                  38.7               38.7
+2 head SRAMs            5.6                  5.0                   10.6               10.6
+4 chain SRAMs           11.3                 12.0                  23.3               23.3
+all SRAMs               39.7                 33.0                  72.7               72.7
+clock network           3.9                  \-                    3.9                3.9
+sequential cells        5.3                  \-                    5.3                5.2
+combinational cells     4.6                  \-                    4.6                4.7
+all logic               13.8                 \-                    13.8               13.8
+block                   53.5                 33.0                  86.5               86.5
+======================  ===================  ====================  =================  =================
 
-The figures are summed from the power check's instance table of the base in
-r10 and rounded, so the SRAM rows do not add up exactly. Stepping B draws
-86.5 mW in its own r10 run. Without the estimates the block would draw 53.5 mW,
+The figures are summed from the power check's instance table of the base and
+rounded, so the SRAM rows do not add up exactly. The 1,300 hold-repair cells of
+r11 draw 0.04 mW of it, and release 1.1's 7,979 drew 0.16 mW. Stepping B draws
+86.5 mW in its own r11 run. Without the estimates the block would draw 53.5 mW,
 which is the closer figure for the parent's budget if the SRAMs' Liberty power
 is trusted.
 
@@ -277,6 +279,11 @@ chains      flops      ``scan_out`` against ``scan_in``
 1 to 7      1,488      same polarity
 ==========  =========  ==================================
 
+In r11 the chains are drawn again on the built clock tree, so that each runs
+through a leaf of the tree before it moves on. Their lengths and polarities are
+as above, and the order of the flops on each chain is the final netlist's, which
+the tracer reads.
+
 That is 11,905 flops, and one load takes 1,489 shifts (14.9 us at 100 MHz).
 Stepping B has the same chains.
 
@@ -293,8 +300,8 @@ the timer with each SPEF and each mode's SDC. All of these passed on the views
 of both revisions' r10 layouts, whose LEF still blocked Pad. The base's views
 were then written again from its r10 layout with Pad left open, at 4 threads,
 and passed the same read-back, with the hold misses and the count of drivers
-without parasitics that these notes give. Stepping B's views have not yet been
-written with Pad open.
+without parasitics that these notes give. In r11 the views of both revisions
+were written with Pad open and passed the read-back.
 
 .. list-table::
    :header-rows: 1

@@ -209,3 +209,21 @@ with extracted parasitics.
      - 0
      - 0 judged
      - as the recording run
+   * - `r11 <r11_area.rst>`_
+     - 9851f7e
+     - release 1.2 base, clean clone, first recording run (SIGNOFF PASS; own clock check failed, bank 4 0.2 ps out at FF)
+     - +165.1
+     - 0
+     - +3.8
+     - 0
+     - 0 judged, 0 router markers
+     - 8,484 um2 cells, 50,662 placed, 1,300 repair cells
+   * - `r11 <r11_area.rst>`_
+     - 9851f7e
+     - release 1.2 stepping B, same clone, first recording run (SIGNOFF PASS)
+     - +126.6
+     - 0
+     - +3.8
+     - 0
+     - 0 judged, 0 router markers
+     - 8,484 um2 cells
