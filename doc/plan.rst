@@ -600,7 +600,11 @@ sinks of the tree like the registers', and the tree builder balances them, mostl
 on a leaf buffer of their own. After routing, a macro outside that window whose
 pin is its buffer's only load gets the one of the tree's three buffer sizes that
 brings it nearest the middle of the spread, each size tried on the extracted
-wires. A macro still outside the registers' spread, or a chain macro that widens
+wires. A macro still outside the window then gets a size for the tree buffer
+above its own, where the registers below that buffer stay inside their spread,
+and the route stage treats a macro within 1.5 ps of the window's edge as
+outside it, since the route_eco stage moved macro clocks by up to 0.7 ps. A
+macro still outside the registers' spread, or a chain macro that widens
 the chain spread past 12 ps, is moved to the tree net whose load nearest it
 arrives closest to its aim. Both edits are picked in the route stage and made in
 the route_eco stage. In r09 this sized window bank 4's buffer from BUFx12 to
