@@ -227,3 +227,21 @@ with extracted parasitics.
      - 0
      - 0 judged, 0 router markers
      - 8,484 um2 cells
+   * - `r11 <r11_area.rst>`_
+     - e5c9767
+     - release 1.2 base, clean clone, second recording run (SIGNOFF PASS, every own check passed)
+     - +165.1
+     - 0
+     - +3.8
+     - 0
+     - 0 judged, 0 router markers
+     - 8,484 um2 cells, 50,662 placed, 1,300 repair cells
+   * - `r11 <r11_area.rst>`_
+     - e5c9767
+     - release 1.2 stepping B, same clone, second recording run (SIGNOFF PASS)
+     - +126.6
+     - 0
+     - +3.8
+     - 0
+     - 0 judged, 0 router markers
+     - 8,484 um2 cells

@@ -29,7 +29,7 @@ SRAM                              579    257    0       254     0            4.1
 port                              478    146    0       0       146          \-
 combinational                     1,214  974    0       871     97           -4.8 / 5.0 / 20.4
 total                             7,979  5,557
-this run (first recording run)
+this run (both recording runs)
 scan link                         135    132    4       120     7            -8.2 / 2.3 / 16.5
 scan link shared                  1      1      1       0       0            -0.1
 SRAM                              286    285    0       285     0            4.3 / 12.4 / 24.8
@@ -57,16 +57,16 @@ neighbouring leaves change places where that puts the later-clocked flop
 first. Of the 11,897 links, 11,238 now join flops on one leaf, 352 cross to a
 leaf clocked earlier and 307 to one clocked later (at most 13.4 ps at FF). The
 chains keep their ports, their lengths (1,489 and seven of 1,488) and every
-spare scan flop, and carry 18 to 51 link cells each, against 386 to 1,041 in
+spare scan flop, and carry 22 to 53 link cells each, against 386 to 1,041 in
 release 1.1.
 
 **Repair cells.** Hold repair took BUFx2 alone, because the don't-use pattern
 ``*xp*`` also bars the kit's delay cells, and it padded every end near its
 margin, not only those that missed it. It now may use HB1xp67 to HB4xp67
 (about 13, 20, 27 and 35 ps at FF, HB1xp67 in 80% of a BUFx2's area) and pads
-only the ends that miss its margin. With the chains alone changed, the route
-stage still added 3,019 cells for 119 missing ends; padding missing ends only
-took that to 284. A second slew repair follows hold repair, since a delay cell
+only the ends that miss its margin. With the chains alone changed, hold repair
+on global routes still added 3,019 cells for 119 ends that missed its margin;
+padding only those ends, it added 289 for 246. A second slew repair follows hold repair, since a delay cell
 was left driving two SRAM pins with a 435 ps edge.
 
 **Margins.** Setup repair after the tree aimed at 0 ps, and with far fewer
@@ -188,7 +188,7 @@ cells moved it 0.6 ps later. The fix above (e5c9767) put bank 4 at 232.2 ps in
 a trial from the same netlist, with the clock check passing.
 
 ======================================  ==============  ==============
-figure (base unless named)              r10             r11, first run
+figure (base unless named)              r10             r11
 ======================================  ==============  ==============
 hold-repair cells                       7,979           1,300
 placed cells                            57,568          50,662
@@ -208,7 +208,7 @@ routed wire length                      858,939 um      878,215 um
 vias                                    686,483         662,579
 scan chains (flops)                     1,489 and 7 of  1,489 and 7 of
                                         1,488           1,488
-link cells on the chains                386 to 1,041    18 to 51
+link cells on the chains                386 to 1,041    22 to 53
 spare cells of stepping B               6 and 26        6 and 26
 ======================================  ==============  ==============
 
@@ -218,6 +218,22 @@ as setup repair took paths to +165 ps, while 24,000 fewer vias remain. The
 static drop on VDD is 0.003 points above release 1.1's, at the same clock buffer
 (``clkbuf_5_4_0__14285_``), and equal to it at the two decimals of the target.
 
+Second recording run
+--------------------
+
+A fresh clone of e5c9767 with an empty build folder ran the same command (99
+minutes). The route stage sized bank 4's own buffer and then the one above it
+(``clkbuf_6_19__f__14285_``, BUFx12 to BUFx16f), and bank 4's clock came out at
+368.0 ps at SS and 232.2 ps at FF, 3.1 ps inside its window. The base's final
+DEF had the MD5 sum e79e1380..., and the layout with both changes 4d9dc4b6....
+Both revisions printed SIGNOFF PASS (29 checks passed each), with the figures of
+the table above at the precision given: the power of the base moved from
+86.4938 to 86.4936 mW and its wire by under 1 um. Every own check of both revisions
+passed, the clock check at 41.7 ps at SS and 35.5 ps at FF and the hold check at
+1,300 cells, and ``make signoff`` exited 0. Stepping B printed setup +126.6 ps,
+hold +3.8 ps and 131 nets rerouted, with its frozen check at 8 of 8. The
+figures are recorded in ``runs/signoff.csv``.
+
 Checks seen to fail
 -------------------
 
@@ -225,7 +241,7 @@ Checks seen to fail
   2,000), and on a copy with one repair cell's output taken off its net (two
   cells unclassified).
 - The scan check with the chains held to equal length (``--balance 0``) failed
-  on the final netlist (chains of 1,488 to 1,489 flops).
+  on a final netlist with the new chains (chains of 1,488 to 1,489 flops).
 - The abstract check failed on release 1.1's LEF, which blocks Pad.
 - The clock check failed on the first recording run's base (above).
 
@@ -235,6 +251,7 @@ Not met or not checked
 - Register skew is 41.7 ps at SS, over release 1.1's 37.4 ps and the aim of
   40 ps, after the three attempts above. It is no figure of the sign-off command,
   so it is listed in the README and here rather than in ``signoff/pending``.
-- The second recording run (e5c9767) and the release run were not made in this
-  run record's time, so release 1.2 is not declared.
+- The release run from a fresh clone of the commit that records these figures
+  has not been made, so release 1.2 is not declared.
 - The hold check has no planted fault in the sign-off configuration.
+- Stepping B's far-rule change routes one base net anew (above).
