@@ -362,6 +362,280 @@ foreach inst $macros {
         [expr {[outside_window $name] ? ", outside the window" : ""}]]
 }
 
+# Threshold of tree buffers at the ends of the spread
+# After detailed routing the latest registers hang on a few gated branches
+# whose trunks global routing takes round the notch corner, and no size
+# tried on global routes brought the spread under 41 ps once extracted.
+# A buffer's LVT, RVT and SLVT flavours share one footprint and one set of
+# pin shapes, so a flavour swap on the routed database leaves every wire
+# where it is and its effect is read exactly on the extracted wires. In up
+# to vt_rounds rounds, the leaf buffer of the latest or the earliest
+# register, or one of the three clock buffers above it (past a clock gate),
+# takes the flavour that narrows the slow-corner spread most, while the
+# fast-corner spread grows no wider than it started, the chain SRAMs keep
+# their spread, and every SRAM stays at least macro_window_guard inside the
+# clock check's window (or no nearer its edge than before). Where a swap
+# would take an SRAM nearer the edge than that, its own buffer or the one
+# above may take another flavour with it. The swaps go to route_eco.txt,
+# after the sizes above, and hold is read below with them in place.
+proc vt_buffer {inst} {
+    if {$inst eq "NULL" || $inst eq {}} {
+        return {}
+    }
+    set master [[$inst getMaster] getName]
+    foreach buffer [concat $::clock_buffers [list $::clock_root_buffer]] {
+        regexp {^(.*)_ASAP7_75t_\w+$} $buffer -> base
+        if {[string match ${base}_ASAP7_75t_* $master]} {
+            return $inst
+        }
+    }
+    return {}
+}
+proc vt_flavours {master} {
+    regexp {^(.*)_ASAP7_75t_(\w+)$} $master -> base flavour
+    return [lmap vt $::vt_flavours {expr {"${base}_ASAP7_75t_$vt"}}]
+}
+# The clock buffer that drives a sink, or the one above a buffer, through a clock gate
+proc vt_above {inst pin} {
+    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set above [$driver getInst]
+    if {[string match ICG* [[$above getMaster] getName]]} {
+        return [vt_above $above CLK]
+    }
+    return [vt_buffer $above]
+}
+# Clock sinks below a net, through buffers and clock gates
+proc vt_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $::vt_at $name]} {
+            lappend sinks $name
+        } elseif {[vt_buffer $inst] ne {}} {
+            set sinks [concat $sinks [vt_sinks [[$inst findITerm Y] getNet]]]
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set sinks [concat $sinks [vt_sinks [[$inst findITerm GCLK] getNet]]]
+        }
+    }
+    return $sinks
+}
+proc vt_read {inst} {
+    foreach name [vt_sinks [[$inst findITerm Y] getNet]] {
+        foreach corner {slow fast} {
+            dict set ::vt_at $name $corner [rise_arrival [dict get $::vt_pin $name] $corner]
+        }
+    }
+}
+# Slow and fast register spread, the SRAMs' least distance inside the
+# window, the chain SRAMs' wider spread, the worst SRAM and the registers at
+# either end of the slow spread
+proc vt_state {} {
+    foreach corner {slow fast} {
+        set low($corner) 1e9
+        set high($corner) -1e9
+    }
+    dict for {name value} $::vt_at {
+        if {[dict exists $::vt_macro $name]} {
+            continue
+        }
+        foreach corner {slow fast} {
+            set at [dict get $value $corner]
+            if {$at < $low($corner)} {
+                set low($corner) $at
+                set low_pin($corner) $name
+            }
+            if {$at > $high($corner)} {
+                set high($corner) $at
+                set high_pin($corner) $name
+            }
+        }
+    }
+    set inside 1e9
+    set worst {}
+    foreach corner {slow fast} {
+        set edge [expr {$::window_share * ($high($corner) - $low($corner))}]
+        set chain {}
+        dict for {name chained} $::vt_macro {
+            set at [dict get $::vt_at $name $corner]
+            set distance [expr {min($at - $low($corner) - $edge, $high($corner) - $edge - $at)}]
+            if {$distance < $inside} {
+                set inside $distance
+                set worst $name
+            }
+            if {$chained} {
+                lappend chain $at
+            }
+        }
+        set chain [lsort -real $chain]
+        set chain_spread($corner) [expr {[lindex $chain end] - [lindex $chain 0]}]
+    }
+    return [list [expr {$high(slow) - $low(slow)}] [expr {$high(fast) - $low(fast)}] $inside \
+        [expr {max($chain_spread(slow), $chain_spread(fast))}] $worst $low_pin(slow) $high_pin(slow)]
+}
+# Whether a state keeps the bounds: fast spread, SRAM window, chain spread
+proc vt_keeps {state} {
+    lassign $state slow fast inside chain
+    return [expr {$fast <= $::vt_fast_bound + 0.05 && $inside >= $::vt_inside_bound - 0.05
+                  && $chain <= $::vt_chain_bound + 0.05}]
+}
+proc vt_swap {inst master} {
+    replace_cell [$inst getName] $master
+    vt_read $inst
+}
+# Another flavour for the worst SRAM's own buffer or the one above, where
+# that brings it back inside its bound without widening the slow spread
+proc vt_mend {slow_bound} {
+    set mended {}
+    for {set step 0} {$step < 3} {incr step} {
+        set state [vt_state]
+        if {[vt_keeps $state]} {
+            return $mended
+        }
+        set name [lindex $state 4]
+        set inst [$::block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        set candidates {}
+        set buffer [vt_above $inst clk]
+        for {set level 0} {$level < 2 && $buffer ne {}} {incr level} {
+            lappend candidates $buffer
+            set buffer [vt_above $buffer A]
+        }
+        set best {}
+        set best_inside [lindex $state 2]
+        foreach buffer $candidates {
+            set original [[$buffer getMaster] getName]
+            set saved $::vt_at
+            foreach master [vt_flavours $original] {
+                if {$master eq $original} {
+                    continue
+                }
+                vt_swap $buffer $master
+                set trial [vt_state]
+                if {[lindex $trial 2] > $best_inside + 0.1 && [lindex $trial 0] <= $slow_bound
+                    && [lindex $trial 1] <= $::vt_fast_bound + 0.05 && [lindex $trial 3] <= $::vt_chain_bound + 0.05} {
+                    set best [list $buffer $master $original]
+                    set best_inside [lindex $trial 2]
+                }
+                replace_cell [$buffer getName] $original
+                set ::vt_at $saved
+            }
+        }
+        if {$best eq {}} {
+            break
+        }
+        vt_swap [lindex $best 0] [lindex $best 1]
+        lappend mended $best
+    }
+    if {![vt_keeps [vt_state]]} {
+        foreach swap [lreverse $mended] {
+            vt_swap [lindex $swap 0] [lindex $swap 2]
+        }
+        return {}
+    }
+    return $mended
+}
+
+set vt_at [dict create]
+set vt_pin [dict create]
+set vt_macro [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {[string match ICG* $cell]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict set vt_pin $name $pin
+    if {[string match fakeram* $cell]} {
+        dict set vt_macro $name [expr {$cell eq "fakeram7_2048x39"}]
+    }
+    foreach corner {slow fast} {
+        dict set vt_at $name $corner [rise_arrival $pin $corner]
+    }
+}
+set state [vt_state]
+lassign $state slow fast inside chain
+set vt_fast_bound $fast
+set vt_inside_bound [expr {min($inside, $macro_window_guard)}]
+set vt_chain_bound [expr {max($chain, 0.8 * $chain_spread_limit)}]
+puts [format "clock flavours: register spread %.1f ps at the slow corner, %.1f ps at the fast, SRAMs %.1f ps inside the window" \
+    $slow $fast $inside]
+set vt_swaps [dict create]
+for {set round 0} {$round < $vt_rounds} {incr round} {
+    set state [vt_state]
+    lassign $state slow fast inside chain worst low_pin high_pin
+    set candidates {}
+    foreach name [list $high_pin $low_pin] {
+        set buffer [vt_above [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]] CLK]
+        for {set level 0} {$level < 4 && $buffer ne {}} {incr level} {
+            if {[lsearch -exact $candidates $buffer] < 0} {
+                lappend candidates $buffer
+            }
+            set buffer [vt_above $buffer A]
+        }
+    }
+    set best {}
+    set best_slow [expr {$slow - 0.2}]
+    foreach buffer $candidates {
+        set original [[$buffer getMaster] getName]
+        set saved $vt_at
+        foreach master [vt_flavours $original] {
+            if {$master eq $original} {
+                continue
+            }
+            vt_swap $buffer $master
+            set trial [vt_state]
+            set mended {}
+            if {[lindex $trial 0] < $best_slow && ![vt_keeps $trial]} {
+                set mended [vt_mend [lindex $trial 0]]
+                set trial [vt_state]
+            }
+            if {[lindex $trial 0] < $best_slow && [vt_keeps $trial]} {
+                set best [concat [list [list $buffer $master $original]] $mended]
+                set best_slow [lindex $trial 0]
+            }
+            foreach swap [lreverse $mended] {
+                replace_cell [[lindex $swap 0] getName] [lindex $swap 2]
+            }
+            replace_cell [$buffer getName] $original
+            set vt_at $saved
+        }
+    }
+    if {$best eq {}} {
+        break
+    }
+    foreach swap $best {
+        lassign $swap buffer master original
+        vt_swap $buffer $master
+        dict set vt_swaps [$buffer getName] $master
+    }
+    lassign [vt_state] slow fast inside
+    puts [format "clock flavours: %s, spread %.1f ps at the slow corner, %.1f ps at the fast, SRAMs %.1f ps inside" \
+        [join [lmap swap $best {format "%s to %s" [[lindex $swap 0] getName] [lindex $swap 1]}] ", "] $slow $fast $inside]
+}
+
+# The SRAM figures again, with the flavours in place
+foreach corner {slow fast} {
+    set arrivals [lsort -real [lmap pin $register_pins {rise_arrival $pin $corner}]]
+    set low($corner) [lindex $arrivals 0]
+    set high($corner) [lindex $arrivals end]
+    set spread($corner) [expr {$high($corner) - $low($corner)}]
+    set middle($corner) [expr {($low($corner) + $high($corner)) / 2.0}]
+    set margin($corner) [expr {0.1 * $spread($corner)}]
+    puts [format "clock flavours: registers %.1f to %.1f ps at the %s corner" $low($corner) $high($corner) $corner]
+}
+foreach inst $macros {
+    foreach corner {slow fast} {
+        set at([$inst getName],$corner) [rise_arrival [get_pins [$inst getName]/clk] $corner]
+    }
+}
+
 # Aims: the middle of the spread for an SRAM outside the window, and for a
 # chain SRAM that widens the chain spread past four fifths of its limit, the
 # median of the chain SRAMs
@@ -394,6 +668,9 @@ foreach corner {slow fast} {
 set moves [open $out/route_eco.txt w]
 dict for {buffer master} $sizes {
     puts $moves [list size $buffer $master]
+}
+dict for {buffer master} $vt_swaps {
+    puts $moves [list vt $buffer $master]
 }
 dict for {name target} $aims {
     lassign $target aim(slow) aim(fast)

@@ -1,4 +1,4 @@
-# SRAM clock moves, driver sizes and hold cells that the route stage picked, on the routed database
+# SRAM clock moves, driver sizes, clock buffer flavours and hold cells that the route stage picked, on the routed database
 source [file dirname [info script]]/settings.tcl
 
 read_db $::env(STAGE_IN)
@@ -41,6 +41,23 @@ if {[llength $edits] > 0} {
                 $inst swapMaster $master
                 lappend resized $inst
                 puts "route eco: $inst_name now $master_name"
+            }
+            vt {
+                # Another threshold flavour of the same footprint: the cell
+                # stays where it is and its wires are kept
+                lassign $edit kind inst_name master_name
+                set inst [$block findInst $inst_name]
+                set master [[ord::get_db] findMaster $master_name]
+                if {$inst eq "NULL" || $master eq "NULL"} {
+                    error "cannot swap $inst_name to $master_name"
+                }
+                set old [$inst getMaster]
+                if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]
+                    || [llength [$old getMTerms]] != [llength [$master getMTerms]]} {
+                    error "$master_name is not a flavour of [$old getName] with its footprint"
+                }
+                $inst swapMaster $master
+                puts "route eco: $inst_name now $master_name, wires kept"
             }
             hold {
                 lassign $edit kind pin_name master_name

@@ -125,6 +125,8 @@ set port_buffer BUFx4_ASAP7_75t_R
 # than on the platform's average clock wire, which is nearly three times as
 # resistive. Its cells are LVT: SLVT would save about 40 ps of insertion but
 # leak several times more on the busiest nets and eat into the SLVT share.
+# Only a few buffers at the ends of the routed spread change flavour, in the
+# route stage (vt_rounds below).
 set clock_estimate_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 # BUFx4 is left out: its leaves drove the clock gates with 80 ps edges,
@@ -147,6 +149,13 @@ set leaf_rounds 12
 # 0.7 ps.
 set macro_window_guard 1.5
 set leaf_fast_spread 40
+
+# After detailed routing, clock buffers at the ends of the register spread
+# may take another threshold flavour of the same footprint, in up to
+# vt_rounds rounds (route stage). A few are enough: in r11 the latest
+# registers hung on four or five leaves.
+set vt_rounds 16
+set vt_flavours {R L SL}
 
 # Rising clock arrival at a pin, midway between early and late
 proc rise_arrival {pin corner} {
