@@ -10,7 +10,8 @@ M9 straps and closes timing at 1.0 GHz on its own, so the parent sees only the
 ports, their budgets and the views listed below. These notes give what the parent
 must provide and may expect. Figures come from run r10, the base of release 1.1,
 or from the hand-off views of its layout and their read-back, as each line says,
-and where a line names run r11, from the first recording run of release 1.2.
+and where a line names run r11, from the third recording run of release 1.2
+(641b6bf).
 
 Outline and notch
 -----------------
@@ -115,9 +116,9 @@ the block has nothing on Pad or V9.
 Power consumption
 -----------------
 
-The block draws 86.5 mW in run r11 (first recording run of release 1.2's
-base), as the sign-off power check gives it for the final layout of the base,
-and drew 86.5 mW in release 1.1's run r10 as well. The figure is taken at the
+The block draws 86.5 mW in run r11 (86.503 mW in the third recording run of
+release 1.2's base), as the sign-off power check gives it for the final layout
+of the base, and drew 86.5 mW (86.496 mW) in release 1.1's run r10. The figure is taken at the
 typical corner (TT, 0.7 V, 25 C) with the extracted typical parasitics, and with
 the activity of the testbench's workload run simulated on the final netlist at
 1.0 GHz. That run lasts 498,287 cycles and holds the reset and head sweep, the
@@ -149,9 +150,10 @@ block                   53.5                 33.0                  86.5         
 ======================  ===================  ====================  =================  =================
 
 The figures are summed from the power check's instance table of the base and
-rounded, so the SRAM rows do not add up exactly. The 1,300 hold-repair cells of
-r11 draw 0.04 mW of it, and release 1.1's 7,979 drew 0.16 mW. Stepping B draws
-86.5 mW in its own r11 run. Without the estimates the block would draw 53.5 mW,
+rounded, so the SRAM rows do not add up exactly. The 1,285 hold-repair cells of
+r11 draw 0.035 mW of it, and release 1.1's 7,979 drew 0.16 mW. The 13 clock
+buffers that the route stage made SLVT draw 9.3 uW more than they would as
+LVT. Stepping B draws 86.5 mW in its own r11 run. Without the estimates the block would draw 53.5 mW,
 which is the closer figure for the parent's budget if the SRAMs' Liberty power
 is trusted.
 
@@ -351,6 +353,16 @@ Time the models with a propagated clock. With an ideal clock the timer drops the
 block's clock tree delay from the output arcs, which then read early by that
 delay, while it still counts the delay in the input checks.
 
+Hold inside the block is +3.8 ps at the fast corner beyond the 10 ps hold
+uncertainty, in the block's own sign-off. Flat timing of a parent with its
+blocks (the block's netlist and SPEF read under the parent) has read hold
+inside an ASAP7 block 4 to 6 ps worse than the block's own timing, which this
+margin would not cover. The parent should time the block flat at the fast
+corner at least once, with its own clock arrival at ``clk``, and send back any
+end inside the block that misses, so that the block's hold ECO, which now pads
+every end under 8 ps on the block's own extraction, can be given the margin
+that covers it in a new layout of the block.
+
 Stepping B
 ----------
 
@@ -365,6 +377,9 @@ The outline, pins, LEF, supply straps, scan chains and both modes' SDC are the
 same as the base's, and so is every layer through M1 and V0. The netlist, GDS,
 Liberty models and SPEF differ. Made on the routed r10 base, stepping B printed
 SIGNOFF PASS in its recording run (+97.5 ps of setup at the slow corner, +2.3 ps
-of hold at the fast one, no change on M1 or V0 in the frozen check). Its
+of hold at the fast one, no change on M1 or V0 in the frozen check). Made again
+on the r11 base by the same scripts, it printed SIGNOFF PASS in the third
+recording run of release 1.2 (+127.2 ps and +3.8 ps, 131 nets routed anew, the
+frozen check at 8 of 8). Its
 hand-off views were built and read back on that layout (``make eco-handoff`` and
 ``make eco-handoff-check``), and its own clock tree delay is the base's.

@@ -613,11 +613,23 @@ BUFx16f and took its clock from 375.1 to 367.4 ps at SS, inside its window of
 pin's own load, and one such move put a bank 22 ps later. Hanging each macro on a
 buffer of its own, picked on placement estimates, put two banks 25 ps off after
 routing.
-After routing, the leaf buffer of the latest or the earliest leaf may take
+On global routes, before detailed routing, the leaf buffer of the latest or
+the earliest register, or one of the two tree buffers above it, may take
 another of the tree's sizes, in up to twelve rounds, where that narrows the
-slow-corner spread and leaves the fast one no wider. Each size is tried on the
-extracted wires, with the leaf's siblings timed again, and made in the
-route_eco stage.
+slow-corner spread and keeps the fast one under 40 ps or no wider. A size
+changed after detailed routing had its nets routed anew and longer. After
+detailed routing, the clock buffers at the ends of the spread may take another
+threshold flavour instead, in up to sixteen rounds: the leaf buffer of the
+latest or the earliest register, or one of the three clock buffers above it,
+past a clock gate. A buffer's LVT, RVT and SLVT flavours share one footprint
+and one set of pin shapes, so the route_eco stage swaps them with every wire
+kept, and each swap is judged exactly on the extracted wires. A swap is taken
+where it narrows the slow-corner spread by more than 0.2 ps and leaves the
+fast-corner spread no wider than it started, the chain macros' spread within
+its bound, and every macro at least 1.5 ps inside its window; where a swap
+would take a macro nearer its window's edge, its own buffer or the one above
+may take another flavour with it. Hold is read on the extracted wires after
+the swaps.
 
 Hold repair pads only the ends that miss its margin, with the kit's delay cells
 (HB1xp67 to HB4xp67) as well as buffers. After the tree it aims at 0 ps on

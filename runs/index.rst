@@ -245,3 +245,30 @@ with extracted parasitics.
      - 0
      - 0 judged, 0 router markers
      - 8,484 um2 cells
+   * - `r11 <r11_area.rst>`_
+     - 641b6bf
+     - trial V at eight threads: clock buffer flavours after routing (partial sign-off: slack, electrical, clocks, power passed)
+     - +165.1
+     - 0
+     - +3.8
+     - 0
+     - not run
+     - 1,285 repair cells, register skew 33.4 ps at SS
+   * - `r11 <r11_area.rst>`_
+     - 641b6bf
+     - release 1.2 base, clean clone, third recording run (SIGNOFF PASS, lock not compared)
+     - +165.1
+     - 0
+     - +3.8
+     - 0
+     - 0 judged, 0 router markers
+     - 8,483 um2 cells, 50,647 placed, 1,285 repair cells
+   * - `r11 <r11_area.rst>`_
+     - 641b6bf
+     - release 1.2 stepping B, same clone, third recording run (SIGNOFF PASS, lock not compared)
+     - +127.2
+     - 0
+     - +3.8
+     - 0
+     - 0 judged, 0 router markers
+     - 8,483 um2 cells

@@ -5,7 +5,10 @@ Release 1.1 signed off both revisions, but its routed base held 7,979
 hold-repair buffers, 14% of its 57,568 placed cells, for +2.3 ps of hold at the
 fast corner. This run takes them out at their causes. The RTL, the testbench
 and the limits are unchanged, and stepping B's two changes were cut again on the
-new base by their scripts.
+new base by their scripts. A fourth attempt at the register skew, which the
+first three had left at 41.7 ps, swaps the threshold flavour of 13 clock
+buffers on the routed database and brings it to 33.4 ps at SS (third recording
+run, from 641b6bf).
 
 Repair cells by class
 ---------------------
@@ -29,17 +32,19 @@ SRAM                              579    257    0       254     0            4.1
 port                              478    146    0       0       146          \-
 combinational                     1,214  974    0       871     97           -4.8 / 5.0 / 20.4
 total                             7,979  5,557
-this run (both recording runs)
-scan link                         135    132    4       120     7            -8.2 / 2.3 / 16.5
+release 1.2 (third recording)
+scan link                         136    133    4       121     7            -9.7 / 1.8 / 16.5
 scan link shared                  1      1      1       0       0            -0.1
-SRAM                              286    285    0       285     0            4.3 / 12.4 / 24.8
+SRAM                              282    281    0       281     0            4.3 / 12.3 / 22.5
 port                              223    148    0       0       148          \-
-combinational                     655    639    0       467     145          -28.2 / 6.1 / 24.9
-total                             1,300  1,205
+combinational                     643    627    0       455     145          -28.2 / 5.6 / 18.0
+total                             1,285  1,190
 ================================  =====  =====  ======  ======  ===========  ==============
 
 The remaining columns (behind one gate, no timed path) hold the rest of each
-row. In release 1.1 nearly every buffered scan link joined two flops on
+row. The first two recording runs held 1,300 cells (135, 1, 286, 223 and 655 by
+class); the clock flavours below moved some hold ends, and the route_eco stage
+then padded 69 ends where it had padded 84. In release 1.1 nearly every buffered scan link joined two flops on
 different leaves, yet their nominal skew was small (median 1.0 ps): two such
 links read about 11 ps of clock pessimism removed against some 200 ps of clock
 path that the flops did not share, so the 5% derate on the unshared path, not
@@ -88,6 +93,30 @@ where that narrows the slow-corner spread (six buffers). Sized after detailed
 routing instead, the resized buffers' trunk was routed anew and longer, and
 skew went from 38.7 ps estimated to 48.1 ps extracted.
 
+**Skew, fourth attempt.** The three attempts above change sizes, so they move
+pins and wires, and on global routes they judge an estimate: the route stage
+read 48.6 ps on global routes where the clock check read 41.7 ps after routing.
+A buffer's LVT, RVT and SLVT flavours share one footprint and one set of pin
+shapes, so a flavour swap on the routed database leaves every wire where it is,
+and its effect can be read exactly on the extracted wires. The route stage now
+does that after detailed routing (641b6bf): in up to 16 rounds the leaf buffer
+of the latest or the earliest register, or one of the three clock buffers above
+it past a clock gate, takes the flavour that narrows the slow-corner spread
+most, while the fast-corner spread grows no wider, the chain SRAMs keep their
+spread, and every SRAM stays 1.5 ps inside the clock check's window. Where a
+swap would take an SRAM nearer the edge, its own buffer or the one above may
+change with it. The route_eco stage makes the swaps with every wire kept, and
+the hold ECO is read after them. In nine rounds 13 buffers went from LVT to
+SLVT: five leaves of the compare lanes' gated branches, the root buffers of one
+of those branches (``clkbuf_0__14290_``) and of the match output's skid gate
+(``clkbuf_0__14283_``), the leaves of lane 2's result registers and of walker
+0's lookahead registers, and four buffers that kept window banks 2 to 5 inside
+their window (their own buffers, and the one above bank 4's). The route stage
+read 33.4 ps at SS and 32.4 ps at FF, and the clock check read the same on the
+final layout. No buffer became RVT: the earliest registers lie in a flat tail
+(338.4 to 341.0 ps for the first 1%), so slowing one leaf there narrows
+nothing.
+
 **Window bank 4.** In the first recording run bank 4's clock came out 0.2 ps
 past the clock check's window at FF, with its own buffer already a BUFx16f. The
 route stage now also sizes the tree buffer above an SRAM's own buffer, where
@@ -133,6 +162,7 @@ L      K, leaf buffers sized after routing                1,216    +158.4     +3
 M      L, the two buffers above a leaf sized too          1,216    +158.4     +3.9      48.1
 N      M, sized on global routes before routing           1,216    +159.4     +4.1      40.4
 Q      N, slew repair after hold repair, SRAM guard       1,216    +158.8     +3.6      41.7
+V      Q with clock buffer flavours after routing         1,216    +158.8     +3.6      33.4
 =====  =================================================  =======  =========  ========  ============
 
 Setup repair's own hold repair put 1,248 BUFx2 and BUFx4 into E, which the
@@ -187,35 +217,42 @@ its extraction; the route_eco stage's resized SRAM buffers and 84 new delay
 cells moved it 0.6 ps later. The fix above (e5c9767) put bank 4 at 232.2 ps in
 a trial from the same netlist, with the clock check passing.
 
-======================================  ==============  ==============
-figure (base unless named)              r10             r11
-======================================  ==============  ==============
-hold-repair cells                       7,979           1,300
-placed cells                            57,568          50,662
-cell area                               9,032 um2       8,484 um2
-power at the bench workload, TT         86.50 mW        86.49 mW
-of it SRAMs (Liberty and estimate)      72.70 mW        72.71 mW
-clock, sequential, combinational        3.89, 5.25,     3.91, 5.30,
-                                        4.66 mW         4.57 mW
-of it the hold-repair cells             0.16 mW         0.04 mW
-setup at SS, base and stepping B        +126.6, +97.5   +165.1, +126.6
-                                        ps              ps
-hold at FF, base and stepping B         +2.3, +2.3 ps   +3.8, +3.8 ps
-register skew, SS and FF                37.4, 31.3 ps   41.7, 35.5 ps
-static IR drop, VDD and VSS             2.0557%,        2.0587%,
-                                        1.6374%         1.6371%
-routed wire length                      858,939 um      878,215 um
-vias                                    686,483         662,579
-scan chains (flops)                     1,489 and 7 of  1,489 and 7 of
+======================================  ==============  ==============  ==============
+figure (base unless named)              r10             r11, second     r11, third
+                                        (release 1.1)   recording run   recording run
+======================================  ==============  ==============  ==============
+hold-repair cells                       7,979           1,300           1,285
+placed cells                            57,568          50,662          50,647
+cell area                               9,032 um2       8,484 um2       8,483 um2
+power at the bench workload, TT         86.496 mW       86.494 mW       86.503 mW
+of it SRAMs (Liberty and estimate)      72.70 mW        72.71 mW        72.71 mW
+clock, sequential, combinational        3.89, 5.25,     3.91, 5.30,     3.92, 5.30,
+                                        4.66 mW         4.57 mW         4.57 mW
+of it the hold-repair cells             0.16 mW         0.04 mW         0.035 mW
+setup at SS, base and stepping B        +126.6, +97.5   +165.1, +126.6  +165.1, +127.2
+                                        ps              ps              ps
+hold at FF, base and stepping B         +2.3, +2.3 ps   +3.8, +3.8 ps   +3.8, +3.8 ps
+register skew, SS and FF                37.4, 31.3 ps   41.7, 35.5 ps   33.4, 32.4 ps
+static IR drop, VDD and VSS             2.0557%,        2.0587%,        2.0590%,
+                                        1.6374%         1.6371%         1.6371%
+routed wire length                      858,939 um      878,215 um      878,194 um
+vias                                    686,483         662,579         662,519
+scan chains (flops)                     1,489 and 7 of  1,489 and 7 of  the same
                                         1,488           1,488
-link cells on the chains                386 to 1,041    22 to 53
-spare cells of stepping B               6 and 26        6 and 26
-======================================  ==============  ==============
+link cells on the chains                386 to 1,041    22 to 53        not counted
+spare cells of stepping B               6 and 26        6 and 26        6 and 26
+======================================  ==============  ==============  ==============
 
-Power is not above release 1.1's, and the repair cells' own share fell from
-0.16 to 0.04 mW. The wire grew by 2.2%, mostly on M6 (208,130 to 212,572 um),
-as setup repair took paths to +165 ps, while 24,000 fewer vias remain. The
-static drop on VDD is 0.003 points above release 1.1's, at the same clock buffer
+Power is not above release 1.1's in the second recording run, and the repair
+cells' own share fell from 0.16 to 0.04 mW. In the third it is 0.007 mW above
+release 1.1's unrounded figure and equal at the target's 86.5 mW: the power
+check, run here on the layouts of the second and third recording runs, gives
+the 13 SLVT clock buffers 9.3 uW more than as LVT (8.6 uW internal, 0.8 uW
+leakage), which is the whole difference, and 6.7 uW of it to the four that keep
+window banks 2 to 5 inside their window, on free-running branches. The wire
+grew by 2.2%, mostly on M6 (208,130 to 212,572 um), as setup repair took paths
+to +165 ps, while 24,000 fewer vias remain. The static drop on VDD is 0.003
+points above release 1.1's, at the same clock buffer
 (``clkbuf_5_4_0__14285_``), and equal to it at the two decimals of the target.
 
 Second recording run
@@ -232,7 +269,36 @@ the table above at the precision given: the power of the base moved from
 passed, the clock check at 41.7 ps at SS and 35.5 ps at FF and the hold check at
 1,300 cells, and ``make signoff`` exited 0. Stepping B printed setup +126.6 ps,
 hold +3.8 ps and 131 nets rerouted, with its frozen check at 8 of 8. The
-figures are recorded in ``runs/signoff.csv``.
+figures were recorded in ``runs/signoff.csv``.
+
+Third recording run
+-------------------
+
+A fresh clone of 641b6bf, which adds the clock buffer flavours, with an empty
+build folder (``env -i`` with only the tools' paths) ran the same command. Its
+route stage swapped the same 13 buffers as the trial (V above) and the base's
+final DEF had the trial's MD5 sum, 626e0429...; the layout with both changes
+had 0c273912.... Both revisions printed SIGNOFF PASS, with 28 checks passed
+each. The lock check found no locked copy beside that clone and reported N/A;
+``signoff run --only lock`` in the checkout at 641b6bf passed for both
+configurations (3 and 2 items), and the release run compares it again. For the base the command printed, among its
+lines::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    figures: ... cell_area_um2=8483.5 wire_length_um=8.7819e+05 power_mw=86.503 period_ns=1 setup_slack_ns=0.16509 hold_slack_ns=0.003835 ...
+    SIGNOFF PASS fife_mf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+and for stepping B setup +127.2 ps, hold +3.8 ps, 131 nets rerouted and its
+frozen check at 8 of 8. The figures of the table above come from this run and
+are recorded in ``runs/signoff.csv``. In the trial's build, whose final DEFs of
+the base and of the layout with both changes have the same MD5 sums, every own
+check of both revisions passed (the clock check at 33.4 ps at SS and 32.4 ps at
+FF, the hold check at 1,285 cells, the stepping-B trial at +155.9 and +97.3 ps).
+The recording run's own checks were still running when its figures were
+committed.
 
 Checks seen to fail
 -------------------
@@ -244,14 +310,18 @@ Checks seen to fail
   on a final netlist with the new chains (chains of 1,488 to 1,489 flops).
 - The abstract check failed on release 1.1's LEF, which blocks Pad.
 - The clock check failed on the first recording run's base (above).
+- The route_eco stage stopped (exit 1) on a flavour swap whose master has
+  another footprint: ``vt clkbuf_leaf_7__14290_ BUFx16f_ASAP7_75t_SL`` for a
+  BUFx12, on the trial's routed database.
 
 Not met or not checked
 ----------------------
 
-- Register skew is 41.7 ps at SS, over release 1.1's 37.4 ps and the aim of
-  40 ps, after the three attempts above. It is no figure of the sign-off command,
-  so it is listed in the README and here rather than in ``signoff/pending``.
+- Power is 86.503 mW, 0.007 mW above release 1.1's 86.496 mW and equal to it
+  at the target's 86.5 mW; the SLVT clock buffers account for the difference
+  (above). A choice of flavours that weighs power was not tried.
 - The release run from a fresh clone of the commit that records these figures
   has not been made, so release 1.2 is not declared.
+- The third recording run's lock check had nothing to compare (above).
 - The hold check has no planted fault in the sign-off configuration.
 - Stepping B's far-rule change routes one base net anew (above).
