@@ -355,7 +355,7 @@ delay, while it still counts the delay in the input checks.
 
 Hold inside the block is +3.8 ps at the fast corner beyond the 10 ps hold
 uncertainty, in the block's own sign-off. Flat timing of a parent with its
-blocks (the block's netlist and SPEF read under the parent) has read hold
+blocks (the block's netlist and SPEF read under the parent) has been reported to read hold
 inside an ASAP7 block 4 to 6 ps worse than the block's own timing, which this
 margin would not cover. The parent should time the block flat at the fast
 corner at least once, with its own clock arrival at ``clk``, and send back any

@@ -272,3 +272,21 @@ with extracted parasitics.
      - 0
      - 0 judged, 0 router markers
      - 8,483 um2 cells
+   * - `r11 <r11_area.rst>`_
+     - e4da4d9
+     - release 1.2 base, fresh clone, release run (SIGNOFF PASS; lock, 11 of 11 faults, 20 of 20 recorded figures)
+     - +165.1
+     - 0
+     - +3.8
+     - 0
+     - 0 judged, 0 router markers
+     - 8,483 um2 cells, 50,647 placed, 1,285 repair cells
+   * - `r11 <r11_area.rst>`_
+     - e4da4d9
+     - release 1.2 stepping B, same clone, release run (SIGNOFF PASS; lock, frozen 8 of 8, 2 of 2 faults)
+     - +127.2
+     - 0
+     - +3.8
+     - 0
+     - 0 judged, 0 router markers
+     - 8,483 um2 cells
