@@ -318,8 +318,10 @@ base printed::
 
 Stepping B printed SIGNOFF PASS with 31 checks passed, among them the lock,
 the frozen check at 8 of 8, 2 of 2 planted faults and 20 of 20 recorded
-figures. The two sign-offs took 140 minutes. The own checks that follow in the
-same run were still running when this was written; in the third recording run
+figures. The two sign-offs took 140 minutes. Every own check of the base then
+passed, with the figures of the third recording run, and so did stepping B's
+net check; its base-layer XOR, routing layers, frozen checks and hand-off
+read-back were still running when this was written. In the third recording run
 every own check of both revisions passed on the same final DEFs. Release 1.2
 is e4da4d9.
 
