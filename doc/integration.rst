@@ -260,9 +260,8 @@ The parser sees the match output as the interface specification gives it
 - block end is set exactly once per block that has at least one byte.
 
 The parser must not rely on a fixed delay from the stream to the match output.
-A block's first beat comes no sooner than 47 cycles after its first data beat is
-taken (the interface specification, section Latency), and stepping B keeps that
-latency.
+The interface specification, section Latency, gives the earliest edge at which a
+block's first beat can be taken, and stepping B keeps that latency.
 
 Scan
 ----

@@ -195,20 +195,19 @@ up in that same cycle, and no beat is ever lost or taken twice. The block
 follows the AXI4-Stream rules for a receiver, and it expects the sender to keep a
 beat stable from the cycle ``s_axis_tvalid`` rises until it is taken.
 
-``s_axis_tready`` is low:
-
-- after reset, until the head table has been swept (256 cycles), and rises no later
-  than 300 cycles after reset ends,
-- while a packet between blocks is held,
-- while the next block waits for the previous block's walks to finish,
-- when lists back up because ``m_ready`` is low.
+``s_axis_tready`` is 1 except while the head table is swept (256 cycles after
+reset ends and after each block's last insert) and while intake holds two beats
+that it cannot pass on: a held packet, the next block waiting for the drain, or
+beats waiting because insert, the walks or the parser are behind. After reset it
+rises no later than 300 cycles after reset ends.
 
 **Match output.** ``m_valid`` and ``m_data`` come straight from registers, and
 ``m_valid`` is also gated by the reset. Once ``m_valid`` is 1, it and ``m_data``
 hold until the beat is taken. ``m_ready`` drives only the load enable of a
 two-entry output buffer, and there is no path from ``m_ready`` to ``m_valid`` or
 ``m_data`` within a cycle. The parser may change ``m_ready`` in any cycle and hold
-it low for any time, and one beat can leave every cycle while it is 1.
+it low for any time. While it is 1, beats already buffered leave on consecutive
+edges, and lists leave at most one every two cycles, a two-beat list every three.
 
 No input reaches an output within a cycle, ``rst_n`` included.
 
@@ -231,21 +230,23 @@ Throughput
 
 The throughput goal of the specification is 120 MB/s on back-to-back 16 KB blocks
 whose walks meet no chain bank conflict, measured at depth 32 with the early stop
-disabled. The design plan derives 123 MB/s for that stream with four lanes, and 70
-to 90 MB/s on mixed data where walks collide on the chain banks (an estimate). A
-byte of input is one position, and MB/s is also positions per microsecond.
+disabled. The goal is for ``LANES`` 4 and 5, which the four chain banks hold to the
+same rate. ``LANES`` 3 gives about three quarters of it. The design plan derives
+123 MB/s for that stream with four lanes, and 70 to 90 MB/s on mixed data where
+walks collide on the chain banks (an estimate). A byte of input is one position, and
+MB/s is also positions per microsecond.
 
 Latency
 -------
 
-A block's first match beat is that of position 0, whose list is always empty. It
-appears on ``m_valid`` no sooner than 47 cycles after the edge at which the block's
-first data beat is taken. The testbench checks this bound on every block of every
-run and prints the shortest latency that it saw. The bound of 47 is reached in the
-``edges``, ``golden`` and ``stalls +seed=2`` runs, and the other runs see 51 to 53
-at their shortest. The output copies each closed list into a register stage before
-it cuts the beats, which adds one cycle to the bound. Without that stage the same
-runs gave 46.
+A block's first match beat is that of position 0, whose list is always empty. The
+parser can take it no sooner than the 47th rising edge after the edge at which the
+block's first data beat is taken (``m_valid`` rises just after the 46th). The
+testbench checks this bound on every block of every run and prints the shortest
+latency that it saw. The bound of 47 is reached in the ``edges``, ``golden`` and
+``stalls +seed=2`` runs, and the other runs see 51 to 53 at their shortest. The
+output copies each closed list into a register stage before it cuts the beats,
+which is one of the 47 cycles.
 
 Reset
 -----
@@ -300,7 +301,10 @@ sender starts again at a block boundary and resends its configuration.
 In test mode (``test_mode`` = 1) the internal reset is ``rst_n`` directly, without
 the synchroniser, so that the tester controls it. Because every flop other than the
 two synchroniser flops resets synchronously through its functional input, ``rst_n``
-has no effect on the chains while ``scan_en`` is 1.
+has no effect on the chains while ``scan_en`` is 1. In test mode the port gates still
+follow the synchroniser, so the ports close one ``scan_clk`` edge after the logic is
+reset. A tester holds ``s_axis_tvalid`` and ``m_ready`` at 0 in the ``scan_clk``
+cycle in which ``rst_n`` falls.
 
 Requests that meet
 ------------------
@@ -346,7 +350,8 @@ either order, and the lists at the ports are the same either way.
        drained: every start record taken, every walker idle, every list taken by
        the parser. Its window, head and chain writes therefore never meet an old
        walk, even one whose current candidates all fail the hash check. The old
-       lists are unaffected, and ``s_axis_tready`` falls once intake is full.
+       lists are unaffected. ``s_axis_tready`` is low during the sweep and whenever
+       intake is full.
    * - a block's first head read against the sweep
      - The read waits for the sweep's last write.
    * - a packet inside a block

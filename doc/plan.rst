@@ -213,10 +213,12 @@ list buffer, and once that list is closed it is copied into a one-entry stage (c
 entries, position and last flag) and the buffer is freed. The minimum-match skip and
 the beat split work on the stage's registers rather than on the OR over the eight
 buffers, so the skip decision starts from flops beside the output. The stage takes
-the next list in the cycle in which its last beat leaves, which keeps one beat a
-cycle for back-to-back lists, and it adds one cycle of latency (the interface
-specification, section Latency). The beats pass through a two-entry buffer whose
-first entry drives ``m_data`` and ``m_valid``.
+a list only when it is empty, in the cycle after the list before it has pushed its
+last beat, so that its load and the list release never wait for the skip decision.
+Lists then leave at most one every two cycles, a two-beat list every three, which is
+twice the rate at which insert starts positions. The stage adds one cycle of latency
+(the interface specification, section Latency). The beats pass through a two-entry
+buffer whose first entry drives ``m_data`` and ``m_valid``.
 
 Block turnover
 --------------
@@ -263,8 +265,8 @@ Reset
 assertion and its release. Every other flop with a reset has a synchronous reset
 derived from the synchroniser's output. ``s_axis_tready`` and ``m_valid`` are gated
 by the same registered output, so both handshakes fall just after a clock edge,
-together with the internal reset, and no port takes or offers a transfer while the
-logic behind it is in reset. An earlier form of the plan cleared the synchroniser
+together with the internal reset, and in functional operation no port takes or
+offers a transfer while the logic behind it is in reset. An earlier form of the plan cleared the synchroniser
 asynchronously, which let ``rst_n`` reach both ports within a cycle. A fall of
 ``rst_n`` shortly before an edge could then change ``m_valid`` inside the setup
 window of the parser's flops, and no timing check covers that path. Reset clears
