@@ -1,7 +1,7 @@
 # fife_mf limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the 50,000-cell estimate
+cells = 50000                  # the specification's planned size, about 50,000 cells
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail
