@@ -5,6 +5,15 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Scan clock
+# test_mode holds the clock mux on clk, so scan_clk reaches no register here.
+# It is declared so that its wire from the pin to the mux is built as a clock
+# net rather than repaired as data. Shift mode times its ports against the
+# registers' scan_clk arrival, and the derate on that common path is never
+# credited back, so a slow path to the mux costs hold on every input port.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_groups -asynchronous -group clk -group scan_clk
+
 # Test mode
 # The layout is built for the functional clock through the mux. scan_en is
 # left free, so that the scan paths and the clock gates' test enables are
