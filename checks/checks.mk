@@ -93,11 +93,17 @@ handoff-check-notch: $(addprefix $(HANDOFF_CHECK_DIR)/$(TOP),.lef .slow.lib) \
 	$(call handoff_check_run,notch,CHECK_LEF=$(HANDOFF_CHECK_DIR)/$(TOP).lef CHECK_LIB=$(HANDOFF_CHECK_DIR)/$(TOP).slow.lib \
 	    CHECK_OUT=$(HANDOFF_CHECK_LOGS) $(HANDOFF_CHECK_RUN) checks/handoff_notch.tcl,handoff notch:)
 
+# Ports whose hold the mode leaves untimed: rst_n in func, whose hold is a
+# false path because its source is not timed against clk
+HANDOFF_HOLD_EXEMPT_func  := rst_n
+HANDOFF_HOLD_EXEMPT_shift :=
+
 handoff-check-timing: $(addprefix $(HANDOFF_CHECK_DIR)/,$(TOP).v $(TOP).slow.spef $(TOP).fast.spef $(notdir $(HANDOFF_SDCS))) \
         checks/handoff_timing.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(HANDOFF_CHECK_LOGS)
 	$(foreach corner,slow fast,$(foreach mode,func shift,$(call handoff_check_run,timing_$(corner)_$(mode), \
-	    CHECK_CORNER=$(corner) CHECK_MODE=$(mode) CHECK_NETLIST=$(HANDOFF_CHECK_DIR)/$(TOP).v \
+	    CHECK_CORNER=$(corner) CHECK_MODE=$(mode) CHECK_HOLD_EXEMPT="$(HANDOFF_HOLD_EXEMPT_$(mode))" \
+	    CHECK_NETLIST=$(HANDOFF_CHECK_DIR)/$(TOP).v \
 	    CHECK_SPEF=$(HANDOFF_CHECK_DIR)/$(TOP).$(corner).spef CHECK_SDC=$(HANDOFF_CHECK_DIR)/$(TOP)_$(mode).sdc \
 	    $(HANDOFF_CHECK_RUN) checks/handoff_timing.tcl,handoff timing:)))
 

@@ -93,6 +93,8 @@ read_step constraints {
 }
 report_checks -path_delay max -group_path_count 1 -format full_clock
 report_checks -path_delay min -group_path_count 1 -format full_clock
+
+# Worst slack of each kind
 foreach {label delay} {setup max hold min} {
     set ends [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1]
     if {[llength $ends] == 0} {
@@ -105,6 +107,158 @@ foreach {label delay} {setup max hold min} {
         continue
     }
     puts "handoff timing: worst $label slack [format %.1f $slack] ps in $mode"
+    if {$slack < 0} {
+        lappend faults "worst $label slack [format %.1f $slack] ps is negative"
+    }
+}
+
+# Slack as a figure, or empty where the timer has none
+proc finite_slack {pin property} {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e29} {
+        return ""
+    }
+    return $slack
+}
+
+proc is_constant {pin} {
+    expr {[sta::pin_sim_logic_value $pin] in {0 1}}
+}
+
+# Clocked registers
+# Every flop, clock gate and SRAM must see a clock at its clock pin, found by
+# the timer's register query and by the masters' names, so that a query that
+# comes back short still leaves the named cells to be checked.
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] $pin
+}
+foreach {masters port} {{*DFF* SDF*} CLK ICG* CLK fakeram* clk} {
+    foreach master $masters {
+        foreach cell [get_cells -quiet * -filter "ref_name =~ $master"] {
+            set pin [get_pins -quiet [get_full_name $cell]/$port]
+            if {$pin eq ""} {
+                lappend faults "[get_full_name $cell] has no pin $port"
+                continue
+            }
+            dict set clock_pins [get_full_name $pin] $pin
+        }
+    }
+}
+set unclocked {}
+dict for {name pin} $clock_pins {
+    if {[is_constant $pin] || [llength [get_property $pin clocks]] == 0} {
+        lappend unclocked $name
+    }
+}
+puts "handoff timing: [dict size $clock_pins] register clock pins, [llength $unclocked] without a clock"
+if {[dict size $clock_pins] == 0} {
+    lappend faults "no register clock pin found"
+}
+foreach name [lrange $unclocked 0 9] {
+    lappend faults "unclocked register: $name"
+}
+if {[llength $unclocked] > 10} {
+    lappend faults "[expr {[llength $unclocked] - 10}] more unclocked registers"
+}
+
+# Constrained endpoints
+# Every endpoint must have a setup and a hold check, apart from three kinds
+# that end no timed path: a pin held constant, a cell output without a load
+# (an unused SRAM output), and an input whose every arc through its cell is
+# disabled by a constant (the clock mux's scan_clk input in func). The mode
+# may also name ports whose hold it leaves untimed (CHECK_HOLD_EXEMPT), and an
+# endpoint without hold passes only when every start point behind it is one
+# of them. Only the first few hundred endpoints without a check are sorted,
+# since more than that is a fault however they fall.
+set exempt {}
+if {[info exists ::env(CHECK_HOLD_EXEMPT)]} {
+    foreach name $::env(CHECK_HOLD_EXEMPT) {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            lappend faults "hold exemption names no port: $name"
+            continue
+        }
+        lappend exempt [get_full_name $port]
+    }
+}
+
+proc ends_no_path {pin} {
+    if {[is_constant $pin]} {
+        return "constant"
+    }
+    if {[get_property $pin direction] eq "output" && [get_ports -quiet [get_full_name $pin]] eq ""} {
+        return "unloaded output"
+    }
+    set live [llength [get_fanout -from $pin -trace_arcs enabled -flat]]
+    set all [llength [get_fanout -from $pin -trace_arcs all -flat]]
+    if {$live == 1 && $all > 1} {
+        return "disabled input"
+    }
+    return ""
+}
+
+proc behind_exempt {pin exempt} {
+    set starts {}
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        if {![is_constant $start]} {
+            lappend starts [get_full_name $start]
+        }
+    }
+    if {[llength $starts] == 0} {
+        return ""
+    }
+    foreach start $starts {
+        if {$start ni $exempt} {
+            return ""
+        }
+    }
+    return $starts
+}
+
+set endpoints [sta::endpoints]
+set unchecked {}
+foreach pin $endpoints {
+    set setup [expr {[finite_slack $pin slack_max] ne ""}]
+    set hold [expr {[finite_slack $pin slack_min] ne ""}]
+    if {!$setup || !$hold} {
+        lappend unchecked [list $pin $setup $hold]
+    }
+}
+set sort_limit 200
+set kinds [dict create]
+set missing {}
+foreach entry [lrange $unchecked 0 [expr {$sort_limit - 1}]] {
+    lassign $entry pin setup hold
+    set name [get_full_name $pin]
+    set kind [ends_no_path $pin]
+    if {$kind eq "" && $setup && [llength $exempt] > 0} {
+        set starts [behind_exempt $pin $exempt]
+        if {$starts ne ""} {
+            set kind "hold untimed from [join $starts {, }]"
+        }
+    }
+    if {$kind ne ""} {
+        dict incr kinds $kind
+        puts "handoff timing: $name has no [expr {$setup ? {hold} : {setup}}] check ($kind)"
+        continue
+    }
+    lappend missing "$name, no [expr {$setup ? {hold} : {setup}}] check"
+}
+set unsorted [expr {max(0, [llength $unchecked] - $sort_limit)}]
+puts "handoff timing: [llength $endpoints] endpoints, [llength $unchecked] without a setup or hold check"
+dict for {kind count} $kinds {
+    puts "handoff timing:   $count $kind"
+}
+if {[llength $endpoints] == 0} {
+    lappend faults "no endpoint found"
+}
+foreach name [lrange $missing 0 9] {
+    lappend faults "unconstrained endpoint: $name"
+}
+set more [expr {[llength $missing] - 10 + $unsorted}]
+if {$more > 0} {
+    lappend faults "$more more endpoints without a setup or hold check"
 }
 
 # Verdict

@@ -327,9 +327,18 @@ were written with Pad open and passed the read-back.
      - extracted parasitics with coupling capacitance
      - nets without a wire
    * - ``fife_mf_func.sdc``, ``fife_mf_shift.sdc``
-     - each mode's constraints as the timer resolved them, derates included
+     - each mode's constraints as the timer resolved them, derates included, with
+       ``scan_en`` free in shift mode
      - nothing, but the budgets name a register clock pin inside the block, so they
        serve flat timing only
+
+To time shift mode flat, a parent reads the handed-off ``fife_mf_shift.sdc``
+and not the block's own shift constraints. Those hold ``scan_en`` at 1 by case
+analysis, and with the clock gates' test enable held the timer times no path
+launched or captured by a register behind a clock gate, without a warning. The
+handed-off copy leaves ``scan_en`` free with the same 2.0 ns budget as the other
+ports (``constraints/fife_mf_shift_flat.sdc``), so every scan link is timed, and
+the capture paths on ``scan_clk`` as well.
 
 Each Liberty model is written in a session that loads only its own corner's
 libraries, from the functional SDC without its ``set_driving_cell`` lines, so that

@@ -26,11 +26,22 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(HANDOFF_DB) flow/handoff_sdc.tcl $(LAYOUT_COMMON)
+# Mode constraints for a parent's timer
+# Shift mode adds constraints/fife_mf_shift_flat.sdc, which frees scan_en,
+# so that the parent's timer clocks the registers behind the clock gates.
+HANDOFF_SOURCES_func  := constraints/fife_mf_func.sdc
+HANDOFF_SOURCES_shift := constraints/fife_mf_shift.sdc constraints/fife_mf_shift_flat.sdc
+
+define handoff_mode_sdc
+$(HANDOFF_DIR)/$(TOP)_$(1).sdc: $(HANDOFF_SOURCES_$(1)) $(HANDOFF_DB) flow/handoff_sdc.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(HANDOFF_DIR)/work
-	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$< HANDOFF_OUT=$@ \
-	    $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/work/$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/work/$*.log; exit 1; }
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC="$(HANDOFF_SOURCES_$(1))" HANDOFF_OUT=$$@ \
+	    $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/work/$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/work/$(1).log; exit 1; }
+endef
+
+$(eval $(call handoff_mode_sdc,func))
+$(eval $(call handoff_mode_sdc,shift))
 
 # The abstract, its blockages cut to the L so that the notch stays free
 # The match pins stop short of the notch's edge, and each gets a channel

@@ -1,10 +1,13 @@
-# One mode's constraints with every figure resolved, for the hand-off
+# One mode's constraints with every figure resolved, for the hand-off, read
+# from one or more files
 source [file dirname [info script]]/settings.tcl
 
 read_db $::env(HANDOFF_DB)
 read_slow_libraries
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+foreach sdc $::env(HANDOFF_SDC) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # The port budgets in the source SDC count from the clock's mean arrival at
