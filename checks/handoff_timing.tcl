@@ -188,7 +188,10 @@ proc ends_no_path {pin} {
         return "constant"
     }
     if {[get_property $pin direction] eq "output" && [get_ports -quiet [get_full_name $pin]] eq ""} {
-        return "unloaded output"
+        set net [$pin net]
+        if {$net eq "NULL" || [llength [sta::net_load_pins $net]] == 0} {
+            return "unloaded output"
+        }
     }
     set live [llength [get_fanout -from $pin -trace_arcs enabled -flat]]
     set all [llength [get_fanout -from $pin -trace_arcs all -flat]]
