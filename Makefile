@@ -103,8 +103,9 @@ OWN_CHECKS   := layout-check landing-check clock-check hold-check route-check ec
     $(if $(wildcard tools/checks.mk),reset-check scan-check)
 ECO_OWN_CHECKS := eco-check-nets eco-layout-check eco-frozen eco-handoff-check
 
-# Both revisions: the base, then stepping B on it
-signoff: $(FINAL_GDS) eco-signoff-inputs
+# Both revisions: the base, then stepping B on it. The hand-off views are
+# built first, since a planted fault reads them.
+signoff: $(FINAL_GDS) eco-signoff-inputs handoff
 	@failed=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || failed=1; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_b || failed=1; \

@@ -206,3 +206,13 @@ command = "make scan-check THREADS=8 -o build/fife_mf/place/fife_mf.odb"
 says = "scan shift: FAIL"
 release = true
 needs = ["build/fife_mf/place/fife_mf.v"]
+
+# scan_en held at 1 again in the handed-off shift SDC, which leaves the
+# registers behind the clock gates unchecked in the parent's timer
+[[fault]]
+name = "held_scan_en"
+build = "python3 tests/faults/damage.py held_scan_en"
+command = "make handoff-check-timing THREADS=8 -o build/fife_mf/handoff/fife_mf_shift.sdc -o build/fife_mf/handoff/fife_mf_func.sdc -o build/fife_mf/handoff/fife_mf.v -o build/fife_mf/handoff/fife_mf.slow.spef -o build/fife_mf/handoff/fife_mf.fast.spef"
+says = "handoff timing: FAIL"
+release = true
+needs = ["build/fife_mf/handoff/fife_mf_shift.sdc", "build/fife_mf/handoff/fife_mf_func.sdc", "build/fife_mf/handoff/fife_mf.v", "build/fife_mf/handoff/fife_mf.slow.spef", "build/fife_mf/handoff/fife_mf.fast.spef"]

@@ -12,6 +12,7 @@ PLACED_NETLIST = "build/fife_mf/place/fife_mf.v"
 FINAL_DEF = "build/fife_mf/final/fife_mf.def"
 FINAL_NETLIST = "build/fife_mf/final/fife_mf.v"
 ECO_GDS = "build/fife_mf_b/oldest_grant/fife_mf.gds"
+HANDOFF_SHIFT_SDC = "build/fife_mf/handoff/fife_mf_shift.sdc"
 
 BANK_4 = r"u_backend\.gen_bank\\\[4\\\]\.u_sram_window\.u_macro"
 M1_GDS = (19, 0)
@@ -158,9 +159,17 @@ def m1_shape():
     layout.write(ECO_GDS)
 
 
+def held_scan_en():
+    """scan_en held at 1 in the handed-off shift SDC, as the block's own shift mode holds it."""
+    constraints = Damage(HANDOFF_SHIFT_SDC)
+    constraints.search(r"set_input_delay .* \[get_ports \{scan_en\}\]")
+    constraints.text += "set_case_analysis 1 [get_ports {scan_en}]\n"
+    constraints.save()
+
+
 FAULTS = {function.__name__: function for function in (
     turned_macro, moved_pin, lost_rows, cell_in_halo, spare_gap, slvt_swap, m1_wire, scan_enable_low,
-    slow_clock_buffer, renamed_net, m1_shape)}
+    slow_clock_buffer, renamed_net, m1_shape, held_scan_en)}
 
 
 def main():
