@@ -8,10 +8,9 @@ the west edge, the match output leaves at the notch's south edge, and clock, res
 and scan come in on the south edge. The block is fed from the engine's grid on its
 M9 straps and closes timing at 1.0 GHz on its own, so the parent sees only the
 ports, their budgets and the views listed below. These notes give what the parent
-must provide and may expect. Figures come from run r10, the base of release 1.1,
-or from the hand-off views of its layout and their read-back, as each line says,
-and where a line names run r11, from the third recording run of release 1.2
-(641b6bf).
+must provide and may expect. Figures come from run r12, from the recording run
+of its base and stepping B (commit 6bbb914) or from the hand-off views of those
+layouts and their read-back, as each line says.
 
 Outline and notch
 -----------------
@@ -101,7 +100,7 @@ VSS   6.76 to 136.36    4        6.76 to 265.96    7     28
 VSS   179.56 to 309.16  4        6.76 to 93.16     3     12
 ====  ================  =======  ================  ====  ======
 
-The block was signed off at a static drop of 2.06% on VDD and 1.64% on VSS (r10),
+The block was signed off at a static drop of 2.04% on VDD and 1.63% on VSS (r12),
 against a limit of 3% per rail. That limit is the block's own share, measured
 from its M9 pins to every cell and macro pin, and the engine and chip grids must
 hold their drop within what the chip's budget leaves. The figure is an estimate,
@@ -116,15 +115,14 @@ the block has nothing on Pad or V9.
 Power consumption
 -----------------
 
-The block draws 86.5 mW in run r11 (86.503 mW in the third recording run of
-release 1.2's base), as the sign-off power check gives it for the final layout
-of the base, and drew 86.5 mW (86.496 mW) in release 1.1's run r10. The figure is taken at the
-typical corner (TT, 0.7 V, 25 C) with the extracted typical parasitics, and with
-the activity of the testbench's workload run simulated on the final netlist at
-1.0 GHz. That run lasts 498,287 cycles and holds the reset and head sweep, the
-32-byte-period stream at depth 32 that gives the throughput target, the same
-stream with an early stop, two blocks of mixed data, and the idle gaps between
-them. Power is averaged over the whole run, and glitches are not counted.
+The block draws 86.5 mW in run r12 (86.494 mW), as the sign-off power check gives
+it for the final layout of the base. The figure is taken at the typical corner
+(TT, 0.7 V, 25 C) with the extracted typical parasitics, and with the activity of
+the testbench's workload run simulated on the final netlist at 1.0 GHz. That run
+lasts 498,287 cycles and holds the reset and head sweep, the 32-byte-period
+stream at depth 32 that gives the throughput target, the same stream with an
+early stop, two blocks of mixed data, and the idle gaps between them. Power is
+averaged over the whole run, and glitches are not counted.
 
 The SRAMs' share is each macro's Liberty power at that activity plus the
 specification's estimate of its power (the design plan, section Power and IR
@@ -135,27 +133,25 @@ clock network is every cell that drives a clock (buffers, gates and the mux),
 the sequential share is the 11,907 registers, and the rest is combinational.
 Leakage is 1.9 mW, almost all of it in the SRAMs' views.
 
-======================  ===================  ====================  =================  =================
-part                    Liberty (mW, r11)    estimate (mW, r11)    total (mW, r11)    total (mW, r10)
-======================  ===================  ====================  =================  =================
-8 window SRAMs          22.7                 16.0                  38.7               38.7
-2 head SRAMs            5.6                  5.0                   10.6               10.6
-4 chain SRAMs           11.3                 12.0                  23.3               23.3
-all SRAMs               39.7                 33.0                  72.7               72.7
-clock network           3.9                  \-                    3.9                3.9
-sequential cells        5.3                  \-                    5.3                5.2
-combinational cells     4.6                  \-                    4.6                4.7
-all logic               13.8                 \-                    13.8               13.8
-block                   53.5                 33.0                  86.5               86.5
-======================  ===================  ====================  =================  =================
+======================  ===============  ================  ==========
+part                    Liberty (mW)     estimate (mW)     total (mW)
+======================  ===============  ================  ==========
+8 window SRAMs          22.7             16.0              38.7
+2 head SRAMs            5.6              5.0               10.6
+4 chain SRAMs           11.3             12.0              23.3
+all SRAMs               39.7             33.0              72.7
+clock network           4.0              \-                4.0
+sequential cells        5.3              \-                5.3
+combinational cells     4.5              \-                4.5
+all logic               13.8             \-                13.8
+block                   53.5             33.0              86.5
+======================  ===============  ================  ==========
 
 The figures are summed from the power check's instance table of the base and
-rounded, so the SRAM rows do not add up exactly. The 1,285 hold-repair cells of
-r11 draw 0.035 mW of it, and release 1.1's 7,979 drew 0.16 mW. The 13 clock
-buffers that the route stage made SLVT draw 9.3 uW more than they would as
-LVT. Stepping B draws 86.5 mW in its own r11 run. Without the estimates the block would draw 53.5 mW,
-which is the closer figure for the parent's budget if the SRAMs' Liberty power
-is trusted.
+rounded, so the rows do not add up exactly. The 1,641 hold-repair cells draw
+0.044 mW of it. Stepping B draws 86.5 mW (86.492 mW) in its own run. Without the
+estimates the block would draw 53.5 mW, which is the closer figure for the
+parent's budget if the SRAMs' Liberty power is trusted.
 
 Clocks and reset
 ----------------
@@ -165,9 +161,9 @@ Clocks and reset
 gives one of them to every flop and macro. In functional operation
 ``test_mode`` and ``scan_en`` must be held at 0, and ``scan_clk`` may be still.
 
-The block's own clock tree delay from the ``clk`` pin to its registers is 338.9 to
-376.3 ps at the slow corner and 206.1 to 237.3 ps at the fast corner, as the clock
-check reads it on the extracted r10 layout, and the SRAMs lie within that spread,
+The block's own clock tree delay from the ``clk`` pin to its registers is 382.8 to
+414.0 ps at the slow corner and 230.9 to 254.2 ps at the fast corner, as the clock
+check reads it on the extracted r12 layout, and the SRAMs lie within that spread,
 each a tenth of it clear of either end. The parent's tree must
 balance its registers that talk to the block against that delay.
 
@@ -239,8 +235,8 @@ every input and 10 fF on every output.
 
 Because the minimum delays count from the registers' clock, a parent register on
 the same ``clk`` pin that drives an input straight through does not hold. In the
-read-back's parent (``make handoff-check`` on the r10 layout), such a register
-into ``s_axis_tvalid`` missed hold by 146 ps at the slow corner and 127 ps at the
+read-back's parent (``make handoff-check`` on the r12 layout), such a register
+into ``s_axis_tvalid`` missed hold by 196 ps at the slow corner and 156 ps at the
 fast one.
 
 Match output
@@ -270,7 +266,7 @@ Every functional flop is on one of eight chains from ``scan_in[i]`` to
 ``scan_out[i]``, shifted on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1.
 ``scan_en`` also holds every clock gate open. The two reset synchroniser flops are
 off the chains, and in test mode ``rst_n`` has no effect on the chains while
-``scan_en`` is 1. The chains were read from the final netlist of r10 by the
+``scan_en`` is 1. The chains were read from the final netlist of r12 by the
 scan-shift check's tracer:
 
 ==========  =========  ==================================
@@ -280,10 +276,9 @@ chains      flops      ``scan_out`` against ``scan_in``
 1 to 7      1,488      same polarity
 ==========  =========  ==================================
 
-In r11 the chains are drawn again on the built clock tree, so that each runs
-through a leaf of the tree before it moves on. Their lengths and polarities are
-as above, and the order of the flops on each chain is the final netlist's, which
-the tracer reads.
+The chains are drawn again on the built clock tree, so that each runs through a
+leaf of the tree before it moves on. The order of the flops on each chain is the
+final netlist's, which the tracer reads.
 
 That is 11,905 flops, and one load takes 1,489 shifts (14.9 us at 100 MHz).
 Stepping B has the same chains.
@@ -297,12 +292,9 @@ and ``make eco-handoff`` the same views of stepping B to
 read them back. The abstract is compared with the DEF, the abstract and each
 Liberty model are linked and timed as a macro in a small parent, a parent routes
 two registers in the notch to the match handshake, and the netlist is timed in
-the timer with each SPEF and each mode's SDC. All of these passed on the views
-of both revisions' r10 layouts, whose LEF still blocked Pad. The base's views
-were then written again from its r10 layout with Pad left open, at 4 threads,
-and passed the same read-back, with the hold misses and the count of drivers
-without parasitics that these notes give. In r11 the views of both revisions
-were written with Pad open and passed the read-back.
+the timer with each SPEF and each mode's SDC, which must clock every register,
+check every endpoint that ends a timed path and leave no negative slack. All of
+these passed on the views of both revisions' r12 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +343,9 @@ set of extraction rules, so both files come from that one set and differ only in
 the numbering of inner nodes. They are kept as two files so that a parent reads
 each corner's parasitics the same way on every kit.
 
-The timer's annotation report lists 54 driver pins without parasitics on the r10
+The timer's annotation report lists 46 driver pins without parasitics on the r12
 base and on stepping B (read-back of their layouts). None drives a load: they are
-unused adder outputs and the SRAMs' unused ``rd_out[34]``. The unused spare
+42 unused adder outputs and the chain SRAMs' unused ``rd_out[34]``. The unused spare
 outputs each carry their landing, so their nets are annotated. Every net
 with a load is annotated.
 
@@ -361,8 +353,8 @@ Time the models with a propagated clock. With an ideal clock the timer drops the
 block's clock tree delay from the output arcs, which then read early by that
 delay, while it still counts the delay in the input checks.
 
-Hold inside the block is +3.8 ps at the fast corner beyond the 10 ps hold
-uncertainty, in the block's own sign-off. Flat timing of a parent with its
+Hold inside the block is +4.5 ps at the fast corner beyond the 10 ps hold
+uncertainty, in the block's own sign-off (+4.3 ps at the typical corner). Flat timing of a parent with its
 blocks (the block's netlist and SPEF read under the parent) has been reported to read hold
 inside an ASAP7 block 4 to 6 ps worse than the block's own timing, which this
 margin would not cover. The parent should time the block flat at the fast
@@ -383,11 +375,9 @@ With the bit at 0, as the base expects it, the lists are the base's.
 
 The outline, pins, LEF, supply straps, scan chains and both modes' SDC are the
 same as the base's, and so is every layer through M1 and V0. The netlist, GDS,
-Liberty models and SPEF differ. Made on the routed r10 base, stepping B printed
-SIGNOFF PASS in its recording run (+97.5 ps of setup at the slow corner, +2.3 ps
-of hold at the fast one, no change on M1 or V0 in the frozen check). Made again
-on the r11 base by the same scripts, it printed SIGNOFF PASS in the third
-recording run of release 1.2 (+127.2 ps and +3.8 ps, 131 nets routed anew, the
-frozen check at 8 of 8). Its
+Liberty models and SPEF differ. Made on the routed r12 base by its scripts, with
+6 spare cells for the oldest grant and 24 for the far rule, stepping B printed
+SIGNOFF PASS in the recording run of r12 (+129.6 ps of setup at the slow corner,
++4.3 ps of hold, no change on M1 or V0 in the frozen check, 8 of 8). Its
 hand-off views were built and read back on that layout (``make eco-handoff`` and
 ``make eco-handoff-check``), and its own clock tree delay is the base's.

@@ -365,6 +365,14 @@ can tell them from the flops that it swaps for scan flops. With ``test_mode`` se
 ``rst_n`` is the internal reset directly. The scan clock domain has no reset of its
 own.
 
+The layout flow declares ``scan_clk`` as a clock too, asynchronous to ``clk``,
+although ``test_mode`` keeps it from every register there. Its path from the pin
+to the clock mux is then built like ``clk``'s, with a BUFx24 root, and not
+repaired as data. Shift mode budgets every port from ``scan_clk``'s arrival at a
+register, and the derate on that shared path is never credited back, so a slow
+path to the mux costs hold on every input. The tree builder then keeps the mux at
+the south edge, where both clocks enter.
+
 Every flop with a reset, other than the two synchroniser flops, resets
 synchronously, because the kit's scan flops have no asynchronous reset. Data
 registers have no reset. In ``func`` the only path from ``rst_n`` ends at the

@@ -290,3 +290,39 @@ with extracted parasitics.
      - 0
      - 0 judged, 0 router markers
      - 8,483 um2 cells
+   * - `r12 <r12_constraints.rst>`_
+     - 512e404
+     - first layout with the SRAM setup derate, sign-off timing only (hold in shift at FF missed by 0.55 ps)
+     - +147.3
+     - 0
+     - -0.55
+     - not read
+     - not run
+     - 1,293 repair cells, register skew 31.6 ps at SS
+   * - `r12 <r12_constraints.rst>`_
+     - dc7f642
+     - second layout, scan_clk declared in the flow, sign-off timing only
+     - +170.2
+     - 0
+     - +4.3
+     - 4 tracks after global route
+     - not run
+     - 1,641 repair cells, register skew 31.2 ps at SS
+   * - `r12 <r12_constraints.rst>`_
+     - 6bbb914
+     - base, fresh clone, recording run (SIGNOFF PASS, 29 checks, the lock among them)
+     - +170.2
+     - 0
+     - +4.3
+     - 4 tracks after global route
+     - 0 judged, 0 router markers
+     - 8,533 um2 cells, 51,531 placed, 1,641 repair cells
+   * - `r12 <r12_constraints.rst>`_
+     - 6bbb914
+     - stepping B, same clone, recording run (SIGNOFF PASS, 29 checks, the lock and the frozen check at 8 of 8 among them)
+     - +129.6
+     - 0
+     - +4.3
+     - the base's
+     - 0 judged, 0 router markers
+     - 8,533 um2 cells
