@@ -215,8 +215,8 @@ the beat split work on the stage's registers rather than on the OR over the eigh
 buffers, so the skip decision starts from flops beside the output. The stage takes
 a list only when it is empty, in the cycle after the list before it has pushed its
 last beat, so that its load and the list release never wait for the skip decision.
-Lists then leave at most one every two cycles, a two-beat list every three, which is
-twice the rate at which insert starts positions. The stage adds one cycle of latency
+Lists then leave at most one every two cycles, a two-beat list every three. The
+stage adds one cycle of latency
 (the interface specification, section Latency). The beats pass through a two-entry
 buffer whose first entry drives ``m_data`` and ``m_valid``.
 
