@@ -10,7 +10,8 @@ M9 straps and closes timing at 1.0 GHz on its own, so the parent sees only the
 ports, their budgets and the views listed below. These notes give what the parent
 must provide and may expect. Figures come from run r12, from the recording run
 of its base and stepping B (commit 6bbb914) or from the hand-off views of those
-layouts and their read-back, as each line says.
+layouts and their read-back, as each line says. Release 1.3 (3c893d4) has the
+same layouts.
 
 Outline and notch
 -----------------

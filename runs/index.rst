@@ -326,3 +326,21 @@ with extracted parasitics.
      - the base's
      - 0 judged, 0 router markers
      - 8,533 um2 cells
+   * - `r12 <r12_constraints.rst>`_
+     - 3c893d4
+     - release 1.3 base, fresh clone, release run (SIGNOFF PASS; lock, 12 of 12 faults, 20 of 20 recorded figures)
+     - +170.2
+     - 0
+     - +4.3
+     - 4 tracks after global route
+     - 0 judged, 0 router markers
+     - 8,533 um2 cells, 51,531 placed, 1,641 repair cells
+   * - `r12 <r12_constraints.rst>`_
+     - 3c893d4
+     - release 1.3 stepping B, same clone, release run (SIGNOFF PASS; lock, frozen 8 of 8, 2 of 2 faults)
+     - +129.6
+     - 0
+     - +4.3
+     - the base's
+     - 0 judged, 0 router markers
+     - 8,533 um2 cells

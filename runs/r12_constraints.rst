@@ -177,9 +177,27 @@ It ran in the version of 6bbb914. The later version (0781d55), which also asks
 that an unused output's net has no load, passed on the same views in the
 working checkout.
 
-Not run
--------
+Release run
+-----------
 
-No release run (``SIGNOFF_FLAGS=--release``) was made at 6bbb914, so the
-planted faults that read the layout, among them the hand-off read-back's
-``held_scan_en``, were not planted by the sign-off command in this round.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran from a fresh clone of
+3c893d4 with an empty build folder and a bare environment. It rebuilt the same
+final DEFs (MD5 90c59a1a... and 20c4b28c...). The base::
+
+    PASS  lock         3 of 3 items passed
+    PASS  faults       12 of 12 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS fife_mf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and stepping B::
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       8 of 8 items passed
+    PASS  faults       2 of 2 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS fife_mf_b: 31 passed; not applicable: antenna, rebuilt, levels
+
+The base's faults include ``held_scan_en``, for which the read-back printed
+``handoff timing: FAIL`` and exited 2. Every own check of both revisions then
+passed as in the recording run, and ``make signoff`` exited 0 after 103
+minutes.
